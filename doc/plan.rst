@@ -42,7 +42,8 @@ Units
        staging register for each bank
    * - Registers
      - Health bitmap (512 bits), load array (32 x 8 bits), port and path
-       weights, non-minimal bias, own router ID, topology
+       weights (one copy for each lane), non-minimal bias, own router ID,
+       topology
    * - Candidate lanes
      - ``LANES`` copies (16 planned). Each lane prices one candidate
    * - Minimum tree
@@ -318,6 +319,13 @@ lands at the stage that reads the register, the health bitmap, load array,
 own router ID and topology at S4, the weights at S5 and the bias at S6, so a
 route sees exactly the register writes accepted before it.
 
+Each lane has its own copy of the two weights, written together from the S5
+token. With a single pair of weight registers, every weight bit fanned out to
+the 96 product rows of all the lanes, and after routing the S5 sums of the
+farthest lanes missed setup by up to 18.8 ps at SS on that wire alone (run
+record Sign-off on the routed database after the ECO). The copies cost 192
+flops and 32 clock gates.
+
 Congestion update
 -----------------
 
@@ -343,8 +351,8 @@ both the functional mode and scan shift (100 MHz). Every clock gate is an
 ASAP7 ICG cell behind the clock-gate wrapper, with its test enable tied to
 ``scan_en``. There is one gate for each pipeline stage of each lane, one for
 each stage of the minimum tree and the staging registers, and one for each
-wide register group (a health word, a load entry, the weight and bias group),
-about 150 in all. The SRAM clock pins hang on the same tree as the registers.
+wide register group (a health word, a load entry, each lane's copy of each
+weight, the bias), about 180 in all. The SRAM clock pins hang on the same tree as the registers.
 
 The tree is built to the sign-off clock slew limit at the slow corner. Port
 budgets count from the mean clock arrival at the registers, so the port
@@ -460,7 +468,7 @@ estimate includes what the flow adds after synthesis.
    * - Unit
      - Flops
    * - Registers (health, loads, weights, bias, own ID, topology)
-     - 810
+     - 990
    * - Request input, skid buffer and S1
      - 130
    * - Staging registers
@@ -476,11 +484,11 @@ estimate includes what the flow adds after synthesis.
    * - Sequencer, stall and control
      - 100
    * - Total
-     - about 4,500
+     - about 4,700
 
 The area follows from the counts. The flops are SDFHx1 after scan insertion
 (0.36 um2), and the other cells average about 0.095 um2, between a NAND2xp5
-(0.058 um2) and an AO22x1 (0.131 um2). That gives 4,500 x 0.36 + 45,500 x
+(0.058 um2) and an AO22x1 (0.131 um2). That gives 4,700 x 0.36 + 45,300 x
 0.095, about 6,000 um2. A lane with its share of the minimum tree is about
 2,000 cells, so each lane removed saves about 4% of the block. Cells are
 counted at the first synthesis and again after a trial placement with hold

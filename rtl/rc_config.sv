@@ -24,8 +24,8 @@ module rc_config
   output logic [8:0]   own_router,
   output logic         hyperx,
   output logic [3:0]   x_width,
-  output logic [5:0]   port_weight,
-  output logic [5:0]   path_weight,
+  output logic [LANES*6-1:0] port_weight,
+  output logic [LANES*6-1:0] path_weight,
   output logic [15:0]  bias
 );
 
@@ -129,48 +129,55 @@ module rc_config
     end
   end
 
-  // port weight
-  logic port_weight_enable;
-  logic port_weight_clk;
+  // port and path weights, one copy for each lane
+  // Each lane multiplies by its own copy, placed beside it. A single pair of
+  // registers drove 96 product rows across the die and missed setup on the
+  // wire alone. Every copy has its own gate, so synthesis keeps them apart.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_weight
+    logic       port_enable;
+    logic       path_enable;
+    logic       port_clk;
+    logic       path_clk;
+    logic [5:0] port_value;
+    logic [5:0] path_value;
 
-  assign port_weight_enable = (write_s5 & (address_s5 == REG_PORT_WEIGHT)) | reset;
+    assign port_enable = (write_s5 & (address_s5 == REG_PORT_WEIGHT)) | reset;
+    assign path_enable = (write_s5 & (address_s5 == REG_PATH_WEIGHT)) | reset;
 
-  (* keep *)
-  rc_clock_gate u_port_weight_gate (
-    .clk(clk),
-    .enable(port_weight_enable),
-    .test_enable(scan_en),
-    .gated_clk(port_weight_clk)
-  );
+    (* keep *)
+    rc_clock_gate u_port_gate (
+      .clk(clk),
+      .enable(port_enable),
+      .test_enable(scan_en),
+      .gated_clk(port_clk)
+    );
 
-  always_ff @(posedge port_weight_clk) begin
-    if (reset) begin
-      port_weight <= RESET_PORT_WEIGHT;
-    end else begin
-      port_weight <= data_s5[5:0];
+    (* keep *)
+    rc_clock_gate u_path_gate (
+      .clk(clk),
+      .enable(path_enable),
+      .test_enable(scan_en),
+      .gated_clk(path_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      if (reset) begin
+        port_value <= RESET_PORT_WEIGHT;
+      end else begin
+        port_value <= data_s5[5:0];
+      end
     end
-  end
 
-  // path weight
-  logic path_weight_enable;
-  logic path_weight_clk;
-
-  assign path_weight_enable = (write_s5 & (address_s5 == REG_PATH_WEIGHT)) | reset;
-
-  (* keep *)
-  rc_clock_gate u_path_weight_gate (
-    .clk(clk),
-    .enable(path_weight_enable),
-    .test_enable(scan_en),
-    .gated_clk(path_weight_clk)
-  );
-
-  always_ff @(posedge path_weight_clk) begin
-    if (reset) begin
-      path_weight <= RESET_PATH_WEIGHT;
-    end else begin
-      path_weight <= data_s5[5:0];
+    always_ff @(posedge path_clk) begin
+      if (reset) begin
+        path_value <= RESET_PATH_WEIGHT;
+      end else begin
+        path_value <= data_s5[5:0];
+      end
     end
+
+    assign port_weight[6 * lane +: 6] = port_value;
+    assign path_weight[6 * lane +: 6] = path_value;
   end
 
   // non-minimal bias

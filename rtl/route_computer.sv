@@ -105,8 +105,8 @@ module route_computer
   logic [8:0]   own_router;
   logic         hyperx;
   logic [3:0]   x_width;
-  logic [5:0]   port_weight;
-  logic [5:0]   path_weight;
+  logic [LANES*6-1:0] port_weight;
+  logic [LANES*6-1:0] path_weight;
   logic [15:0]  bias;
 
   // lanes and minimum
@@ -405,8 +405,8 @@ module route_computer
       .own_router(own_router),
       .hyperx(hyperx),
       .x_width(x_width),
-      .port_weight(port_weight),
-      .path_weight(path_weight),
+      .port_weight(port_weight[6 * lane +: 6]),
+      .path_weight(path_weight[6 * lane +: 6]),
       .bias(bias),
       .unhealthy(lane_unhealthy[lane]),
       .cost(lane_cost[16 * lane +: 16]),
