@@ -73,7 +73,10 @@ Architecture review
      - The synchronized reset is ORed into every clock-gate enable. Minimum
        reset of two cycles.
      - ``+test=reset_stalled``, full and stalled pipeline, minimum length, a
-       request in the first cycle after reset, and the four-state Icarus run
+       request in the first cycle after reset, and the four-state Icarus run.
+       ``reset_registers`` runs after it in the same run and checks, through
+       route results in every lane, that each register and each lane's copy
+       of the weights returns to its reset value.
    * - DR7
      - With a plain two-flop synchronizer ``req_ready`` stayed high for two
        cycles after ``core_rst_n`` fell, so a request was accepted in reset

@@ -82,6 +82,42 @@ package route_model;
     return int'((differ & x_mask) != 0) + int'((differ & ~x_mask) != 0);
   endfunction
 
+  // Key and hop count of one candidate
+  typedef struct packed {
+    logic unhealthy;
+    logic [2:0] hops;
+    logic [15:0] cost;
+  } candidate_t;
+
+  function automatic candidate_t price(registers_t registers, logic [8:0] destination,
+                                       logic [15:0] path, logic [7:0] congestion);
+    candidate_t value;
+    logic [8:0] router;
+    logic [4:0] port;
+    logic non_minimal;
+    int hops;
+    int sum;
+    int raw;
+    router = path[15:7];
+    port = path[6:2];
+    value.unhealthy = !registers.health[router];
+    if (registers.topology[4]) begin
+      int raw_hops;
+      raw_hops = coordinate_distance(registers.own, router, registers.topology[3:0])
+               + coordinate_distance(router, destination, registers.topology[3:0]);
+      hops = (raw_hops < 1) ? 1 : raw_hops;
+      non_minimal = raw_hops > coordinate_distance(registers.own, destination, registers.topology[3:0]);
+    end else begin
+      hops = int'(path[1:0]) + 1;
+      non_minimal = router != destination;
+    end
+    sum = int'(registers.load[port]) * int'(registers.port_weight) + int'(congestion) * int'(registers.path_weight);
+    raw = sum * hops + (non_minimal ? int'(registers.bias) : 0);
+    value.hops = 3'(hops);
+    value.cost = (raw > 65535) ? 16'hFFFF : 16'(raw);
+    return value;
+  endfunction
+
   function automatic response_t evaluate(registers_t registers, logic [8:0] destination, logic [3:0] hash,
                                          logic [15:0][15:0] path, logic [15:0][7:0] congestion);
     response_t best;
@@ -95,54 +131,34 @@ package route_model;
     best_rotated = 0;
     all_unhealthy = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [8:0] router;
-      logic [4:0] port;
-      logic unhealthy;
-      logic non_minimal;
-      int hops;
-      int sum;
-      int raw;
+      candidate_t candidate;
       int cost;
       int rotated;
       logic better;
-      router = path[lane][15:7];
-      port = path[lane][6:2];
-      unhealthy = !registers.health[router];
-      if (registers.topology[4]) begin
-        int raw_hops;
-        raw_hops = coordinate_distance(registers.own, router, registers.topology[3:0])
-                 + coordinate_distance(router, destination, registers.topology[3:0]);
-        hops = (raw_hops < 1) ? 1 : raw_hops;
-        non_minimal = raw_hops > coordinate_distance(registers.own, destination, registers.topology[3:0]);
-      end else begin
-        hops = int'(path[lane][1:0]) + 1;
-        non_minimal = router != destination;
-      end
-      sum = int'(registers.load[port]) * int'(registers.port_weight) + int'(congestion[lane]) * int'(registers.path_weight);
-      raw = sum * hops + (non_minimal ? int'(registers.bias) : 0);
-      cost = (raw > 65535) ? 65535 : raw;
+      candidate = price(registers, destination, path[lane], congestion[lane]);
+      cost = int'(candidate.cost);
       rotated = (((lane - int'(hash)) % LANES) + LANES) % LANES;
       if (lane == 0) begin
         better = 1'b1;
-      end else if (unhealthy != best_unhealthy) begin
-        better = !unhealthy;
+      end else if (candidate.unhealthy != best_unhealthy) begin
+        better = !candidate.unhealthy;
       end else if (cost != best_cost) begin
         better = cost < best_cost;
       end else begin
         better = rotated < best_rotated;
       end
-      if (!unhealthy) begin
+      if (!candidate.unhealthy) begin
         all_unhealthy = 1'b0;
       end
       if (better) begin
-        best_unhealthy = unhealthy;
+        best_unhealthy = candidate.unhealthy;
         best_cost = cost;
         best_rotated = rotated;
         best.index = 4'(lane);
-        best.router = router;
-        best.port = port;
-        best.hops = 3'(hops);
-        best.cost = 16'(cost);
+        best.router = path[lane][15:7];
+        best.port = path[lane][6:2];
+        best.hops = candidate.hops;
+        best.cost = candidate.cost;
       end
     end
     best.none = all_unhealthy;

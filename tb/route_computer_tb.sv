@@ -1137,6 +1137,8 @@ module route_computer_tb;
     endfunction
 
     task automatic run();
+      string names [$];
+      string name;
       $display("test %s seed %0d period %0.3f ns LANES %0d", test_name, seed, period_ns, LANES);
 
       // Power-on reset across four edges
@@ -1147,21 +1149,35 @@ module route_computer_tb;
       tick(8);
       model_self_test();
 
-      case (test_name)
-        "workload": test_workload();
-        "backpressure": test_backpressure();
-        "feedback_hold": test_feedback_hold();
-        "write_stall": test_write_stall();
-        "update_order": test_update_order();
-        "reset_stalled": test_reset_stalled();
-        "reset_transfer": test_reset_transfer();
-        "hyperx": test_hyperx();
-        "cases": test_cases();
-        "random": test_random();
-        "corners": test_corners();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
-      drain();
+      // Tests named with commas run one after another, because sign-off allows twelve runs
+      name = "";
+      for (int position = 0; position <= test_name.len(); position++) begin
+        if (position == test_name.len() || test_name[position] == ",") begin
+          names.push_back(name);
+          name = "";
+        end else begin
+          name = {name, test_name.substr(position, position)};
+        end
+      end
+
+      foreach (names[slot]) begin
+        case (names[slot])
+          "workload": test_workload();
+          "backpressure": test_backpressure();
+          "feedback_hold": test_feedback_hold();
+          "write_stall": test_write_stall();
+          "update_order": test_update_order();
+          "reset_stalled": test_reset_stalled();
+          "reset_transfer": test_reset_transfer();
+          "reset_registers": test_reset_registers();
+          "hyperx": test_hyperx();
+          "cases": test_cases();
+          "random": test_random();
+          "corners": test_corners();
+          default: fail($sformatf("unknown test %s", names[slot]));
+        endcase
+        drain();
+      end
       finish_run();
     endtask
 

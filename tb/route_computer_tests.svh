@@ -702,6 +702,138 @@
     endtask
 
     //---------------------------------------------------------------------------
+    // Every lane's registers back at their reset values after a minimum reset
+
+    // Register groups that a sweep must depend on
+    localparam int FIELD_HEALTH = 0;
+    localparam int FIELD_LOAD = 1;
+    localparam int FIELD_PORT_WEIGHT = 2;
+    localparam int FIELD_PATH_WEIGHT = 3;
+    localparam int FIELD_BIAS = 4;
+    localparam int FIELD_OWN = 5;
+    localparam int FIELD_TOPOLOGY = 6;
+
+    // Destination of health word w's sweep, in another health word so that every candidate is non-minimal
+    function automatic logic [8:0] word_destination(int word);
+      return 9'(16 * ((word + 16) % 32) + 9);
+    endfunction
+
+    function automatic registers_t with_field(registers_t value, registers_t written, int field);
+      case (field)
+        FIELD_HEALTH: value.health = written.health;
+        FIELD_LOAD: value.load = written.load;
+        FIELD_PORT_WEIGHT: value.port_weight = written.port_weight;
+        FIELD_PATH_WEIGHT: value.path_weight = written.path_weight;
+        FIELD_BIAS: value.bias = written.bias;
+        FIELD_OWN: value.own = written.own;
+        default: value.topology = written.topology;
+      endcase
+      return value;
+    endfunction
+
+    // Every lane must tie, so that hash h makes lane h win, and each named register at its value from
+    // before the reset must change every lane's key. One lane that kept that value then moves the
+    // winner at some hash.
+    function automatic void check_sweep(logic [8:0] dest, registers_t written, int fields [$]);
+      candidate_t first;
+      first = price(want_registers, dest, want_path[dest][0], want_congestion[dest][0]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        candidate_t now;
+        now = price(want_registers, dest, want_path[dest][lane], want_congestion[dest][lane]);
+        if (now.unhealthy || now.cost != first.cost) begin
+          fail($sformatf("bench: lane %0d of 0x%03h does not tie with lane 0", lane, dest));
+        end
+        foreach (fields[slot]) begin
+          candidate_t stale;
+          stale = price(with_field(want_registers, written, fields[slot]), dest, want_path[dest][lane], want_congestion[dest][lane]);
+          if (stale.unhealthy == now.unhealthy && stale.cost == now.cost) begin
+            fail($sformatf("bench: register group %0d from before the reset leaves lane %0d of 0x%03h unchanged",
+                           fields[slot], lane, dest));
+          end
+        end
+      end
+    endfunction
+
+    task automatic sweep(logic [8:0] dest, registers_t written, int fields [$]);
+      check_sweep(dest, written, fields);
+      for (int hash = 0; hash < 16; hash++) begin
+        route(dest, 4'(hash));
+      end
+    endtask
+
+    task automatic test_reset_registers();
+      logic [5:0] port_weights [2] = '{6'h01, 6'h2E};
+      logic [5:0] path_weights [2] = '{6'h3F, 6'h00};
+      logic [15:0] biases [2] = '{16'hFFFF, 16'h0001};
+      logic [8:0] owns [2] = '{9'h155, 9'h0AA};
+      logic [4:0] topologies [2] = '{5'h13, 5'h15};
+      logic [7:0] loads_after [2] = '{8'h30, 8'h07};
+      logic [8:0] own_dest;
+      registers_t written;
+      allow_unchecked = 1'b0;
+      set_ready(READY_HIGH);
+      own_dest = 9'h001;
+      for (int pass = 0; pass < 2; pass++) begin
+        // Candidate i of word w's destination goes through router (i + w) mod 16 of that word, and the
+        // second pass turns the routers by eight. Ports differ in every lane, and costs are equal.
+        for (int word = 0; word < 32; word++) begin
+          for (int lane = 0; lane < 16; lane++) begin
+            path_write(word_destination(word), 4'(lane),
+                       {9'(16 * word + (lane + word + 8 * pass) % 16), 5'((word + lane) % 32), 2'd0});
+            if (pass == 0) begin
+              congestion_write(word_destination(word), 4'(lane), 8'd24);
+            end
+          end
+        end
+        // Every candidate through router 0, which HyperX prices by the own router
+        if (pass == 0) begin
+          for (int lane = 0; lane < 16; lane++) begin
+            path_write(own_dest, 4'(lane), {9'h000, 5'(lane), 2'(random_word())});
+            congestion_write(own_dest, 4'(lane), 8'd24);
+          end
+        end
+        settle();
+
+        // Away from reset. The second reset comes with the last of these writes still in the pipeline.
+        for (int word = 0; word < 32; word++) begin
+          register_write(9'(word), 16'h0000);
+        end
+        for (int port = 0; port < 32; port++) begin
+          register_write(9'h020 + 9'(port), pass == 0 ? 16'h00FF : 16'(port + 1) | 16'hA500);
+        end
+        register_write(REG_PORT_WEIGHT, {10'(random_word()), port_weights[pass]});
+        register_write(REG_PATH_WEIGHT, {10'(random_word()), path_weights[pass]});
+        register_write(REG_BIAS, biases[pass]);
+        register_write(REG_OWN_ROUTER, {7'(random_word()), owns[pass]});
+        register_write(REG_TOPOLOGY, {11'(random_word()), topologies[pass]});
+        written = want_registers;
+        if (pass == 0) begin
+          drain();
+        end else begin
+          wait_requests();
+        end
+        reset_pulse(cycle + 2, pass == 0 ? 0.3 : 0.8, 2);
+
+        // Health, loads, path weight, bias and topology as reset left them
+        for (int word = 0; word < 32; word++) begin
+          sweep(word_destination(word), written, '{FIELD_HEALTH, FIELD_LOAD, FIELD_PATH_WEIGHT, FIELD_BIAS, FIELD_TOPOLOGY});
+        end
+
+        // Port weight, seen once the loads are written
+        for (int port = 0; port < 32; port++) begin
+          register_write(9'h020 + 9'(port), {8'(random_word()), loads_after[pass]});
+        end
+        sweep(word_destination(pass), written, '{FIELD_PORT_WEIGHT, FIELD_PATH_WEIGHT});
+        sweep(word_destination(17 + pass), written, '{FIELD_PORT_WEIGHT, FIELD_PATH_WEIGHT});
+
+        // Own router, seen once HyperX is written
+        register_write(REG_TOPOLOGY, 16'h0010 | 16'(3 + pass));
+        sweep(own_dest, written, '{FIELD_OWN});
+        drain();
+      end
+    endtask
+
+    //---------------------------------------------------------------------------
     // HyperX hop counts and minimal paths (DR8)
 
     function automatic logic [8:0] hyperx_router(int width, int x_side, int y_side, int x, int y);
