@@ -57,7 +57,7 @@ $(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/pdn.tcl flow/settings.tcl
 .PHONY: place
 place: $(BUILD)/place.odb
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl \
+$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/buffer_chains.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
 	mkdir -p $(BUILD)/reports
 	INPUT=$< OUTPUT=$@ HOLD_TRIAL=$(BUILD)/place_hold_trial.odb PICTURE=$(BUILD)/place.png \
@@ -132,7 +132,7 @@ ci-flow: place check-floorplan early
 .PHONY: cts
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/corners.tcl flow/settings.tcl \
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/buffer_chains.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
 	mkdir -p $(BUILD)/reports
 	INPUT=$< OUTPUT=$@ PICTURE=$(BUILD)/cts.png REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
@@ -145,7 +145,7 @@ ROUTE_GATE ?= 10
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/route.tcl flow/corners.tcl flow/settings.tcl \
+$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/route.tcl flow/buffer_chains.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
 	STEP=global INPUT=$< OUTPUT=$@ STAGE_PREFIX=$(BUILD)/grt CONGESTION_PICTURE=$(BUILD)/congestion.png \
 	REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \

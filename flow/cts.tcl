@@ -31,6 +31,65 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# Trunk buffers that drive registers far away
+# The ungated registers are few, so the builder hangs them straight on
+# second-level buffers up to 60 um off. Routed, such a leaf reached 63.6 ps
+# of clock slew at TT against 60 ps, almost all of it in the wire, so each
+# group of far sinks gets a buffer of its own beside them. That buffer is fed
+# from the trunk buffer's input, so it stands in for the trunk buffer
+# rather than adding a level. Below it, those registers were 25 to 35 ps
+# later than the rest.
+set buffer_masters [concat $clock_buffers $clock_root_buffer]
+set far_sink_master [[ord::get_db] findMaster $far_sink_buffer]
+set far_groups 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {[[$driver_inst getMaster] getName] ni $buffer_masters} continue
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set far_sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $buffer_masters} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_sink_distance * $dbu} {
+      lappend far_sinks $iterm
+    }
+  }
+  if {![llength $far_sinks]} continue
+  set x_min {}
+  foreach iterm $far_sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x_min eq {}} {
+      lassign [list $x $x $y $y] x_min x_max y_min y_max
+    }
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set name far_sinks_$far_groups
+  set buffer [odb::dbInst_create $block $far_sink_master $name]
+  set far_net [odb::dbNet_create $block ${name}_net]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far_sinks {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s drives %d sinks of %s, spread %.1f x %.1f um" $name [llength $far_sinks] \
+    [$net getName] [expr {($x_max - $x_min) / double($dbu)}] [expr {($y_max - $y_min) / double($dbu)}]]
+  incr far_groups
+}
+global_connect
+detailed_placement
+
 # Register tree: every buffer reached from core_clk without passing a clock
 # gate. A leaf buffer drives no other buffer.
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -62,7 +121,10 @@ foreach row [$block getRows] {
 
 # Each SRAM clock pin gets a buffer of its own, fed from the same net as the
 # nearest leaf buffer, so the macro is clocked one buffer below the same
-# branch as its registers. The pin's 25 fF would slow a shared leaf.
+# branch as its registers. The pin's 25 fF would slow a shared leaf. A far
+# sink buffer hangs on a second-level net of the few ungated registers, and
+# an SRAM put there was clocked 66 ps after the register mean, so those
+# buffers are passed over.
 foreach entry $macro_clocks {
   lassign $entry inst old_net
   set pin_box [[$inst findITerm clk] getBBox]
@@ -71,6 +133,7 @@ foreach entry $macro_clocks {
   set best {}
   set best_distance {}
   foreach leaf $leaves {
+    if {[string match far_sinks_* [$leaf getName]]} continue
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq {} || $distance < $best_distance} {
@@ -205,6 +268,12 @@ report_tree tree
 
 repair_timing -setup -setup_margin $cts_setup_margin -verbose
 detailed_placement
+source $::env(FLOW_DIR)/buffer_chains.tcl
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $cts_setup_margin -verbose
+  detailed_placement
+}
 estimate_parasitics -placement
 report_tree setup_repair
 

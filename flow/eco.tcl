@@ -131,7 +131,7 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -verbose
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 report_eco repaired

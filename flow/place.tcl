@@ -79,6 +79,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+source $::env(FLOW_DIR)/buffer_chains.tcl
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+}
 check_placement -verbose
 check_constrained repaired
 

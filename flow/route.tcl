@@ -69,7 +69,7 @@ if {$::env(STEP) eq "global"} {
   save_stage $::env(STAGE_PREFIX)_initial.odb
 
   # Slew, capacitance and fanout with routed wire, then timing
-  repair_design -verbose
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -78,6 +78,10 @@ if {$::env(STEP) eq "global"} {
   save_stage $::env(STAGE_PREFIX)_repair_design.odb
 
   repair_timing -setup -setup_margin $route_setup_margin -verbose
+  source $::env(FLOW_DIR)/buffer_chains.tcl
+  if {[remove_rebuffer_chains]} {
+    repair_timing -setup -setup_margin $route_setup_margin -verbose
+  }
   repair_timing -hold -hold_margin $route_hold_margin -verbose
   global_route -start_incremental
   detailed_placement

@@ -48,6 +48,8 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_ndr_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set far_sink_distance 45
+set far_sink_buffer BUFx8_ASAP7_75t_L
 set macro_clock_lead 30
 set macro_clock_delay BUFx2_ASAP7_75t_L
 set macro_clock_step 20
@@ -64,6 +66,10 @@ set route_adjustments {M2 0.45 M3 0.4 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 # data, S4 health) 35 to 50 ps against their global-route estimate.
 set route_setup_margin 40
 set route_hold_margin 10
+# The health bits and other broadcast nets came out of detailed routing up to
+# 17% over Liberty's 320 ps slew at SS, so repair aims 20% below the limit.
+set route_slew_margin 20
+set route_cap_margin 10
 
 # Detailed route. The first run reached 7 violations at its fifth pass and
 # then repeated them, so the router stops after a dozen passes and the rest
@@ -73,6 +79,8 @@ set droute_end_iter 12
 # Timing ECO on the routed database
 set eco_setup_margin 20
 set eco_hold_margin 5
+set eco_slew_margin 20
+set eco_cap_margin 10
 
 # Hold touch-up: BUFx2 adds about 8 ps at FF
 set hold_buffer BUFx2_ASAP7_75t_L
