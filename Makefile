@@ -221,15 +221,16 @@ $(VIEWS)/route_computer.lef: $(FINAL)/route_computer.odb $(VIEWS)/route_computer
 	VIEW=abstract INPUT=$< VIEWS=$(VIEWS) NETLIST=$(FINAL)/route_computer.v SDC=constraints/func.sdc \
 	$(OPENROAD) -log $(VIEWS)/abstract.log flow/views.tcl
 
-# Every stage from a clean build, sign-off, then the project's own checks
-# (make targets named in OWN_CHECKS)
+# Every stage that is out of date (all of them from a clean checkout),
+# sign-off, then the project's own checks (make targets named in
+# OWN_CHECKS). RECORD=--record writes the figures to runs/signoff.csv.
 OWN_CHECKS ?= check-floorplan own-checks
+RECORD ?=
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD) $(FINAL) $(VIEWS)
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/route_computer.toml || status=1; \
+	signoff run signoff/route_computer.toml -j 6 $(RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
