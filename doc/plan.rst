@@ -534,6 +534,24 @@ The outline is taken from the measured cell area at the first placement. At
 5,500 um2 the channels shrink to 9.5 um, and at 5,840 um2 they are 10 um. The
 floorplan script fails if a channel comes out below 5 um.
 
+The outline was frozen with the RTL at commit c552643. For that netlist the
+rule gives the figures below, and the flow settings now fix the core width,
+so a later netlist keeps the same core and die.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 131.544 x 197.370 um
+   * - Core
+     - 129.060 x 193.590 um (24,984.7 um2), 717 rows, from (1.242, 1.890) um
+   * - Starting utilization
+     - 56.05% (cells after scan, taps and macros over the core)
+   * - Channel width
+     - 9.58 um
+
 The six macros form one row along the north edge, flush with it. None fits on
 the west or east wall, because three stacked macros are 252 um tall. From west
 to east the row is P0 C0 P1 P2 C1 P3. The pin edges face each other in pairs
@@ -678,3 +696,13 @@ to the straps. The drop on each rail is to be measured by the sign-off IR run.
 
 Flops and clock buffers are LVT. SLVT is used only where repair needs it, and
 the project's own script holds it to 28% of cells.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c552643, after the first whole sign-off run
+showed the weight broadcast to be the last timing problem that the RTL had
+to solve. From then on an RTL change needs a reason from a report, a review
+or a failing test, and that reason is written in the commit message and in
+the run record of the change. The outline is frozen with it (section
+Floorplan).

@@ -18,6 +18,9 @@ set site_width 0.054
 set macro_order {u_bank_p0 u_bank_c0 u_bank_p1 u_bank_p2 u_bank_c1 u_bank_p3}
 set macro_halo 1.08
 set channel_min 5.0
+# Outline frozen at RTL freeze: the width that the utilization rule gives
+# for the frozen netlist, so later netlists keep the same core and die.
+set core_width_override 129.060
 
 # Pins
 set pin_layer_horizontal M4
