@@ -28,4 +28,9 @@ third_route_margin                    global route               -4.9      -25.5
 third_route_margin                    detailed route, extracted  -44.4     -310.6    6.5          0         0            24,776 um2 core, 59.40% used
 eco_extracted_repair, final form      ECO, extracted             -18.8     -100.2    -9.5         0         0            24,776 um2 core, 59.43% used
 eco_extracted_repair, hold touch-up   ECO, extracted             -18.8     -100.2    5.6          0         0            24,776 um2 core, 59.43% used
+frozen_rtl_flow                       placement                  0.0       0.0       -0.0 / 10.0  --        --           24,985 um2 core, 56.43% used
+frozen_rtl_flow                       clock tree                 1.9       0.0       14.8         --        --           24,985 um2 core, 59.23% used
+frozen_rtl_flow                       global route               22.3      0.0       9.2          0         --           24,985 um2 core, 59.63% used
+frozen_rtl_flow                       detailed route, extracted  -2.1      -2.7      6.1          0         0            24,985 um2 core, 59.63% used
+frozen_rtl_flow                       ECO and hold touch-up      9.4       0.0       6.5          0         0            24,985 um2 core, 59.67% used
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================
