@@ -8,66 +8,74 @@ count in 16 lanes, and returns the cheapest one, one route per cycle. It is
 a flat ASAP7 macro with one clock, `core_clk`, at 889 ps (1.125 GHz) at SS,
 with full scan.
 
-![Placed block](doc/route_computer.png)
+![Routed block](doc/route_computer.png)
 
-The picture is the routed block after the first ECO round, as flow/finish.tcl
-writes it, scaled to 320 pixels wide (`convert -resize 320x -colors 64`). The
-six SRAMs form one row on the north edge, and the lane quads lie below their
-path banks.
+The picture is the routed block after the ECO, as flow/finish.tcl writes it,
+scaled to 320 pixels wide (`convert -resize 320x -colors 64`). The six SRAMs
+form one row on the north edge, and the lane quads lie below their path
+banks.
 
-**The block is not signed off.** The figures below come from the runs named
-in each row; the open items follow the table.
+**The block is signed off.** `make signoff RECORD=--record`, run from a
+clean checkout, rebuilt every stage from the RTL to the GDS and views in 136
+minutes on 8 threads and ended with `SIGNOFF PASS route_computer: 28
+passed`, and the project's own checks passed after it. With its
+runs/signoff.csv committed, a second sign-off run on that build gave
+`SIGNOFF PASS route_computer: 29 passed`, the record check included
+(runs/signoff_make_clean.rst). The figures below come from those runs unless
+the row names another.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `core_clk` at SS | 889 ps | setup WNS -18.8 ps, 11 of 10,205 endpoints (-57.2 ps before the ECO) | signoff `signoff_after_eco` |
-| hold at SS and FF | 10 ps uncertainty | hold WNS +5.6 ps | signoff `signoff_after_eco` |
+| clock `core_clk` at SS | 889 ps | setup WNS +9.4 ps, func and shift, SS, TT and FF | `make signoff` |
+| hold at SS, TT and FF | 10 ps uncertainty | hold WNS +6.5 ps (FF) | `make signoff` |
 | route rate, one update per 16 cycles | at least 0.875 | 0.8753 | bench `+test=workload` |
 | latency without back-pressure | at most 12 cycles | 12 (10 with no table cycle) | bench `+test=workload` |
-| placed cells | about 50,000 (ceiling 100,000) | 46,389 placed (35,406 logic cells synthesized) | signoff `full1` |
-| starting utilization | 56% | 56.2% core, 1.5:1 outline 128.5 x 192.8 um | `place` |
-| SLVT share | at most 28% of cells | 2.9% at the clock tree | `make check-vt` |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no wire on M8 or M9 | signoff `full1` |
-| static IR drop | 2% per rail, 3 mW per SRAM | 1.07% (7.5 mV), 64.7 mW on the workload | signoff `full1` |
-| scan | full scan, 8 chains | 8 chains of 575 and 576 flops, shift passes | `make check-scan` |
-| mutants | signoff bars | 29 of 30 and 19 of 20 caught or proved | signoff `full1` |
-| coverage | 90% of lines and branches | 100% and 100% | signoff `full1` |
+| placed cells | about 50,000 (ceiling 100,000) | 48,019 placed; 35,942 with buffers and ties aside (sign-off's count) | `make signoff` |
+| starting utilization | 56% | 56.05%; 59.67% after the tree, repair and ECO | `make signoff` |
+| outline, frozen | 1.5:1 | die 131.544 x 197.370 um, core 129.060 x 193.590 um | `make signoff` |
+| SLVT share | at most 28% of cells | 5.7% of 48,019 cells | `make check-vt` |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no wire on M8 or M9 | `make signoff` |
+| clock-pin slew at TT | sign-off's 60 ps | 45.8 ps | `make signoff` |
+| static IR drop | 2% per rail, 3 mW per SRAM | 1.04% on VDD and 1.10% on VSS (7.7 mV), 65.2 mW on the workload | `make signoff` |
+| scan | full scan, 8 chains | 8 chains of 598 flops, shift passes | `make check-scan` |
+| mutants | sign-off's bars | 30 of 30 and 20 of 20 caught | `make signoff` |
+| coverage | 90% of lines and branches | 100% and 100% | `make signoff` |
 
 ## Status
+
+RTL freeze was declared at commit c552643 (doc/plan.rst, section RTL
+freeze). Since then an RTL change needs a reason from a report, a review or
+a failing test, written in its commit message and run record. The outline
+was frozen with it.
 
 Closed:
 - The interface specification, the reference model and the plan, with the
   review findings and the tests that cover them (doc/).
 - The RTL at full size (`LANES` = 16), and the testbench written from the
-  specification: all 12 runs pass, with no mutant surviving the default draw.
-- The flow through placement, with the floorplan and scan targets checked in
-  CI, and the early sign-off of constraints and taps.
+  specification: all 12 runs pass, with no mutant surviving.
+- The whole flow: synthesis, floorplan, scan stitching, placement, clock
+  tree, global and detailed routing, the ECO on the extracted database,
+  fill, GDS and hand-off views (flow/, runs/).
+- Every sign-off check, in the `func` and `shift` modes at SS, TT and FF
+  with extracted parasitics, and the figures in runs/signoff.csv. The
+  pending list (signoff/pending) is empty.
+- CI (`make ci`): model tests, the lock, design, bench, mutants and
+  coverage checks, the flow through placement with the floorplan and scan
+  check, and the early sign-off of the placed database.
 
-Open, each with a row in signoff/pending (figures from sign-off run
-`signoff_after_eco`, runs/signoff_after_eco.rst, SIGNOFF OPEN with 25 checks
-passed):
-- Setup at SS misses by 18.8 ps on 11 endpoints (TNS -100.2 ps): S5 sums of
-  four lanes and one S4 health flag, launched by the configuration weights
-  over long broadcast wires. Before the ECO the miss was 57.2 ps (run
-  `full1`). A per-quad copy of the weights in the RTL is the next change.
-- Slew at SS is over Liberty's 320 ps on 128 pins (worst 374 ps), and the
-  clock-pin slew at TT is 63.6 ps against signoff's 60 ps on 9 pins of one
-  leaf.
-- runs/signoff.csv is not recorded yet, since no run has passed timing.
-- RTL freeze is not declared, because the S5 and S4 misses call for an RTL
-  change before it.
-- `make signoff` has not yet run end to end from a clean build; each stage
-  was run with the Makefile's own commands.
+Open:
+- The timing margins are thin: setup +9.4 ps on the S4 health lookup and
+  hold +6.5 ps on a scan input at FF.
+- Antenna rules are not checked, because the kit has none (sign-off reports
+  the check as not applicable). The fakeram views are typical only, so SRAM
+  paths and power are estimates.
 
-The whole sign-off run `full1` on the routed GDS passed 25 checks, among them
-bench, gate simulation on both netlists, coverage, mutants, equivalence, RTL
-match, structure, crossings, placement, macros, grid, routing (0 router
-violations), IR drop, DRC (no marker beyond the stock rules) and LVS, and
-failed slack, clocks, electrical and record. Its report lines are quoted in
-runs/signoff_full1.rst. The block is flat, so there is no hierarchy to time
-flat.
+The stages take about two hours on 8 threads, half of it in detailed
+routing and the ECO (runs/frozen_rtl_flow.rst). The block is flat, so there
+is no hierarchy to time flat. Figures that involve the SRAMs rest on the
+platform's typical-only fakeram view and are estimates.
 
 ## Tools
 
@@ -84,7 +92,7 @@ Python 3. Nothing else is fetched.
 | `make synth`, `floorplan`, `place` | the flow stages, each saving a database under build/flow/base/ |
 | `make cts`, `route`, `gds`, `views` | clock tree, routing, GDS and hand-off views |
 | `make own-checks` | the project's own checks (below) |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off run and the own checks |
+| `make signoff` | every stage that is out of date (all of them from a clean checkout), the whole sign-off run and the own checks; `RECORD=--record` rewrites runs/signoff.csv |
 
 build/ is scratch and never committed.
 
@@ -107,26 +115,27 @@ build/ is scratch and never committed.
 `make own-checks` runs four short scripts that cover what sign-off does not
 measure. Each reads the newest database (final, then clock tree, then
 placement), and each has a `-bad` target that runs it on a broken input from
-tests/cases and must fail. The results below are from the clock-tree database
-of the flow at commit 4ad9c13.
+tests/cases and must fail. The results below are from the final database of
+the `make signoff` run (runs/signoff_make_clean.rst).
 
 | target | checks | last result |
 |---|---|---|
-| `check-scan` | scan shift in Icarus through all 8 chains of the stitched netlist, with each chain's traced length and inversion, against the stitch record | pass, chains of 575 and 576 flops, 256 bits each, none wrong |
+| `check-scan` | scan shift in Icarus through all 8 chains of the stitched netlist, with each chain's traced length and inversion, against the stitch record | pass, 8 chains of 598 flops, 256 bits each, none wrong |
 | `check-xprop` | four-state RTL run in Icarus from an unknown start with a reset of two edges: `req_ready`, `resp_valid` and `scan_out` known in every cycle from reset on, and written routes answered with known fields | pass, 223 cycles, 21 routes, 17 responses |
-| `check-vt` | SLVT share of the placed logic cells, at most 28% | pass, SLVT 2.9%, LVT 85.6%, RVT 11.5% of 45,867 cells |
-| `check-clocks` | a buffered tree to every flop and SRAM clock pin; skew at most 88.9 ps (a tenth of the period) and SRAM clock pins within 44.5 ps of the flop mean, at SS and FF | pass on the final database after the ECO: skew 56.4 ps at SS and 35.3 ps at FF, SRAM pins within 33.8 ps and 21.6 ps (it failed on the first clock tree at 89.0 ps and 72.1 ps) |
+| `check-vt` | SLVT share of the placed logic cells, at most 28% | pass, SLVT 5.7%, LVT 82.1%, RVT 12.1% of 48,019 cells |
+| `check-clocks` | a buffered tree to every flop and SRAM clock pin; skew at most 88.9 ps (a tenth of the period) and SRAM clock pins within 44.5 ps of the flop mean, at SS and FF | pass, skew 61.7 ps at SS and 42.4 ps at FF, SRAM pins within 30.6 ps and 19.6 ps |
 
 The skew and SRAM-offset limits are the project's own, since the
 specification gives none. Utilization, outline, pin sides, macro order and
 orientation, channel widths and scan chains are held by `make check-floorplan`,
-which CI runs on every placement.
+which CI runs on every placement and `make signoff` runs on the final flow.
 
 ## Where the figures come from
 
-The timing figures are from sign-off run `signoff_after_eco`
-(runs/signoff_after_eco.rst) on the database of the flow scripts as committed
-in 9e2c132; the other sign-off figures are from run `full1`
-(runs/signoff_full1.rst) on the routed database before the ECO, with the
-flow of b623aeb. Both ran on the RTL of commit 769da6c, and the bench figures
-are the same in CI. The placement figures are from the runs in runs/runs.rst.
+The sign-off figures are from `make signoff RECORD=--record` on a clean
+checkout whose RTL and flow are those of commit 0841f06 (the pending list of
+df27db6), recorded in runs/signoff.csv at 17c1ec4 and described in
+runs/signoff_make_clean.rst. The same flow, run stage by stage in the
+working build folder, gave the same database and figures
+(runs/frozen_rtl_flow.rst). The bench figures are the same in CI. The
+placement figures of earlier runs are in runs/runs.rst.
