@@ -74,8 +74,7 @@ Open:
 
 The stages take about two hours on 8 threads, half of it in detailed
 routing and the ECO (runs/frozen_rtl_flow.rst). The block is flat, so there
-is no hierarchy to time flat. Figures that involve the SRAMs rest on the
-platform's typical-only fakeram view and are estimates.
+is no hierarchy to time flat.
 
 ## Tools
 
