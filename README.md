@@ -71,6 +71,16 @@ Open:
 - Antenna rules are not checked, because the kit has none (sign-off reports
   the check as not applicable). The fakeram views are typical only, so SRAM
   paths and power are estimates.
+- Known weaknesses of the bench: the reset test checks 64 of the 512 health
+  bits of each lane in each pass, so every bit in two lanes; the HyperX
+  width k cannot be seen at the ports after reset; the model accepts more
+  outcomes than the hardware for samples that may be dropped; and the
+  "met no stall" latency also counts routes slowed by one table cycle.
+- The specification does not say outright what becomes of register writes
+  still in the pipeline at reset. The bench takes them as discarded, like
+  every other request in flight.
+- The lane and tree stall registers are parallel copies of one function and
+  must stay equal; no check holds them to that beyond the bench.
 
 The stages take about two hours on 8 threads, half of it in detailed
 routing and the ECO (runs/frozen_rtl_flow.rst). The block is flat, so there
