@@ -76,3 +76,9 @@ min = 0.875
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline frozen at RTL freeze, die 131.544 x 197.370 um (1.5:1, 56% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 25962
+max = 25963
