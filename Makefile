@@ -234,6 +234,38 @@ signoff:
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
+# Layout review of the final database: unit placement, SRAM input buffers,
+# cell origins and the worst paths of the lane groups. Each fails when a
+# group matches nothing or a count cannot be made.
+REVIEW := build/layout_review
+REVIEW_DB := $(FINAL)/route_computer.odb
+REVIEW_OPENROAD := openroad -exit -no_init -threads 4
+.PHONY: placement-groups placement-groups-bad macro-channels cell-classes group-paths
+placement-groups:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) CELLS_OUT=$(REVIEW)/cells.txt $(REVIEW_OPENROAD) -log $(REVIEW)/placement_groups.log \
+	  flow/placement_groups.tcl
+	python3 doc/placement_quads.py $(REVIEW)/cells.txt doc/placement_quads.png
+
+# Seen failing: a group for a lane that does not exist
+placement-groups-bad:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) BREAK=tests/cases/placement_groups_lane16.tcl $(REVIEW_OPENROAD) \
+	  -log $(REVIEW)/placement_groups_bad.log flow/placement_groups.tcl
+
+macro-channels:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) $(REVIEW_OPENROAD) -log $(REVIEW)/macro_channels.log flow/macro_channels.tcl
+
+cell-classes:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) SYNTH_NETLIST=$(NETLIST) $(REVIEW_OPENROAD) -log $(REVIEW)/cell_classes.log flow/cell_classes.tcl
+
+group-paths:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc $(REVIEW_OPENROAD) \
+	  -log $(REVIEW)/group_paths.log flow/group_paths.tcl
+
 # Own checks: scan shift, four-state reset, Vt mix and clock tree. Each reads
 # the newest database that exists and never builds one. The -bad targets run
 # a check on a broken input from tests/cases and must fail.

@@ -494,6 +494,100 @@ The area follows from the counts. The flops are SDFHx1 after scan insertion
 counted at the first synthesis and again after a trial placement with hold
 repair, and ``LANES`` is then set to bring the placed count nearest 50,000.
 
+The final database has 48,019 placed cells, taps, filler and macros aside.
+Sign-off's size figure, 35,942, is the synthesized netlist (39,811 cells)
+with its buffers and ties aside, so the difference of 12,077 is the
+synthesis buffers that the flow kept and the cells that it added. A placed
+cell is counted as synthesized when its name is in the synthesized netlist,
+and every other cell carries the name prefix of the tool that made it
+(``make cell-classes``).
+
+.. list-table:: Placed cells beyond sign-off's count (final database)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Identified by
+   * - Synthesis buffers, kept
+     - 3,817
+     - name in the synthesized netlist, buffer master (50 of 3,867 removed)
+   * - Synthesis tie, kept
+     - 1
+     - ``TIEHIx1`` (1 of 2 removed)
+   * - Hold buffers
+     - 5,674
+     - ``hold*`` from hold repair at the tree, global route and ECO, and
+       ``hold_eco_*`` (6) from the hold touch-up
+   * - Setup repair
+     - 652
+     - ``rebuffer*`` (641) and ``clone*`` (11, two of them cloned gates)
+   * - Slew, capacitance and long wires
+     - 902
+     - ``wire*`` (517) and ``load_slew*`` (385) from repair_design
+   * - Port buffers
+     - 113
+     - ``input*`` (65) and ``output*`` (48)
+   * - Clock tree
+     - 918
+     - ``clkbuf_*`` and ``delaybuf_*`` (896), SRAM clock buffers
+       ``clock_macro_*`` (19), far-sink buffers ``far_sinks_*`` (3)
+   * - Total
+     - 12,077
+     - 48,019 less 35,942
+
+Of the hold buffers, 3,573 feed only scan inputs and 12 sit in series with
+an SRAM input, far fewer there than the estimate above assumed. Synthesis
+is flat, so a unit's count is its named registers and clock gates plus the
+unnamed cells that feed that unit alone (``make placement-groups``).
+
+.. list-table:: Cells by unit, planned and measured (final database)
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesized
+     - Added by the flow
+   * - Candidate lanes, with the lane broadcast
+     - 30,000
+     - 30,762
+     - 2,392
+   * - Minimum tree
+     - 2,500
+     - 2,148
+     - 104
+   * - Table staging, bitmaps and registers
+     - 3,300
+     - 2,459
+     - 147
+   * - Update unit, parser and interfaces
+     - 5,500
+     - 1,794
+     - 308
+   * - Control
+     - 1,500
+     - 325
+     - 114
+   * - SRAM address, data and enable logic
+     - (in the rows above)
+     - 1,941
+     - 452
+   * - Logic shared by several units
+     -
+     - 331
+     - 33
+   * - Scan path buffers and clock tree
+     - 7,200 (all added cells)
+     - 0
+     - 4,709
+   * - Total
+     - about 50,000
+     - 39,760
+     - 8,259
+
+The synthesized column includes the kept synthesis buffers. The lanes came
+out as planned, and the rest of the block is smaller than its estimate, so
+the placed count stays below 50,000.
+
 Floorplan
 ---------
 
@@ -599,18 +693,104 @@ M1 to M4, so the wires leave the channel on M5 and M7 over the macros as well
 as on M3 in the channel. The vertical tracks in a channel and over half of each
 neighbour are about 284 on M3, 560 on M5 and 420 on M7, so the pin wires take
 under half of them even after the power straps. Across the whole width, the
-1,602 macro wires meet about 5,600 vertical tracks below the row. The channels
-also hold the SRAM input hold buffers, with a partial placement blockage that
-keeps their density low.
+1,602 macro wires meet about 5,600 vertical tracks below the row. The
+floorplan removes every row that reaches into the macro band and its 1.08 um
+halo, and puts a placement blockage over the whole band, channels included,
+so that the channels keep their tracks for the pin wires. No standard cell
+can be placed in a channel. The SRAM input buffers and the address and
+write-data drivers sit in the top rows below the band. On the final
+database 12 of the 828 SRAM inputs have a hold buffer in series (the
+addresses of P0 and C0), the address buffers lie 6 to 7 um below the
+address pins, 21 of 48 of them under a channel mouth, and the address
+drivers are 22 to 88 um from the pins (``make macro-channels``, run record
+Placement of the units, SRAM input buffers and cell origins).
 
-Below the row, each quad of lanes sits under its path bank (quads of about 33
-um across the width), so a bank's 64 data bits drop straight into its quad, and
-each congestion bank is at most one quad away. The staging registers sit at
-the mouths of the channels. The health bitmap and load array lie in a band
-across the middle of the lane region, which is the broadcast crossbar, and the
-first placement decides between one central copy and one copy per half. The
-minimum tree joins quads 0 and 1 and quads 2 and 3 below them, and ends at the
-response register on the east edge.
+The placement has no region, group or bound. The lanes were planned as
+quads under their path banks, so that a bank's 64 data bits drop straight
+into its quad. The placer did otherwise: it clustered each lane's logic by
+its widest connections, the 512-bit health bitmap and the broadcast request
+fields, rather than by its 24 table bits. The table below gives the cell
+centres of each group on the final database (``make placement-groups``).
+The macro band starts at y = 111.48 um, and the path banks are centred at x
+= 9.6 (P0), 52.6 (P1), 78.9 (P2) and 121.9 um (P3).
+
+.. list-table:: Placed groups (um, final database)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Centroid (x, y)
+     - Middle 80% in x
+     - Middle 80% in y
+   * - Quad 0 (lanes 0 to 3)
+     - 7,767
+     - 56.3, 46.2
+     - 29.5 to 76.0
+     - 9.6 to 81.9
+   * - Quad 1 (lanes 4 to 7)
+     - 7,921
+     - 67.6, 42.0
+     - 33.1 to 92.2
+     - 15.3 to 82.5
+   * - Quad 2 (lanes 8 to 11)
+     - 7,866
+     - 80.5, 72.9
+     - 33.9 to 113.8
+     - 40.1 to 100.6
+   * - Quad 3 (lanes 12 to 15)
+     - 8,054
+     - 83.5, 47.4
+     - 23.3 to 116.6
+     - 15.8 to 93.0
+   * - Staging registers
+     - 1,241
+     - 70.4, 99.4
+     - 20.9 to 110.0
+     - 88.4 to 106.5
+   * - Health bitmap
+     - 663
+     - 41.0, 35.3
+     - 27.5 to 50.2
+     - 3.6 to 70.6
+   * - Load array
+     - 348
+     - 73.0, 67.2
+     - 68.7 to 76.9
+     - 51.4 to 83.6
+   * - Minimum tree
+     - 2,252
+     - 90.3, 43.3
+     - 67.6 to 110.1
+     - 29.8 to 60.6
+   * - Update unit
+     - 1,064
+     - 53.6, 92.6
+     - 27.0 to 77.8
+     - 84.4 to 100.6
+   * - Response register
+     - 508
+     - 115.4, 52.2
+     - 104.0 to 126.0
+     - 45.8 to 60.3
+
+The four quads overlap across the middle of the cell region, 40 to 70 um
+below the macro band. Quad 0 lies 47 um east of P0 and quad 3 38 um west of
+P3. The staging registers form a band just below the macros. The single
+central copy of the health bitmap lies in the south-west, with the lanes'
+health selects around it, and the load array, the update unit and the
+staging registers fill the middle. These are the two dense patches of the
+global router's congestion map. The minimum tree lies east of the middle
+and ends at the response register on the east edge.
+
+At SS on the extracted database the table-data paths from the SRAMs to the
+lanes keep 400 to 670 ps of slack, so the distance from the banks costs
+them nothing that matters. The S4 health selects carry 37 to 58 ps of wire
+on 176 to 217 um of path, against 9.4 ps of margin on the worst one
+(``make group-paths``). We estimate, without a trial, that one placement
+region per quad under its bank would move the S4 wire part by no more than
+about 20 ps either way, because the single bitmap would then be 30 to 65 um
+from the outer quads. A real gain on S4 needs a bitmap copy per half, which
+the frozen RTL does not have.
 
 .. list-table:: Pins
    :header-rows: 1
