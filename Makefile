@@ -128,6 +128,96 @@ ci-signoff:
 
 ci-flow: place check-floorplan early
 
+# Bench runs outside sign-off, in Verilator with our own clock gate and SRAM
+# models. bench-rtl repeats sign-off's bench runs on the RTL with the stall
+# copies assertion bound in, which sign-off's bench may not hold because it
+# reaches inside the design, and replays each run's transaction log against
+# the reference model. bench-workload does the same for the workload alone.
+# CI runs both. Each -bad target runs a check on a broken input from
+# tests/cases and must fail.
+BENCH := build/bench
+BENCH_MODELS := checks/icg_model.v checks/fakeram_model.v
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	tb/stall_copies_check.sv
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	--top-module route_computer_tb -Itb -Irtl -I. -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
+BENCH_TIMEOUT := timeout 300
+CI_STEPS += ci-bench
+
+# Build folder, RTL files
+define bench_build
+	mkdir -p $(1)/obj
+	$(BENCH_VERILATOR) --Mdir $(1)/obj -o bench $(BENCH_MODELS) $(2) $(BENCH_TB) > $(1)/build.log 2>&1 || \
+	  { tail -20 $(1)/build.log; echo "bench: FAIL, Verilator cannot build the bench"; exit 1; }
+endef
+
+# Build folder, log name, plusargs. Passes when the run ends with BENCH PASS
+# and the stall copies were compared.
+define bench_run
+	$(BENCH_TIMEOUT) $(1)/obj/bench $(3) +period_ns=0.889 > $(1)/$(2).log 2>&1; \
+	  status=$$?; grep -E 'BENCH|ERROR|Error|^stall copies' $(1)/$(2).log | head -20; \
+	  test $$status -eq 0 && test "$$(grep -v '^- ' $(1)/$(2).log | tail -1)" = "BENCH PASS" && \
+	  grep -q '^stall copies equal at [1-9]' $(1)/$(2).log
+endef
+
+# Bench on rtl/ with one file replaced by its copy under a sed script.
+# Build folder, file, sed script.
+define bench_altered
+	mkdir -p $(1)
+	sed -f $(3) rtl/$(2) > $(1)/$(2)
+	! cmp -s rtl/$(2) $(1)/$(2)
+	$(call bench_build,$(1),$(subst rtl/$(2),$(1)/$(2),$(BENCH_RTL)))
+endef
+
+.PHONY: ci-bench bench-rtl bench-workload bench-workload-bad bench-stall-copies-bad bench-reset-write-bad
+ci-bench: bench-rtl bench-workload
+
+$(BENCH)/rtl/obj/bench: $(wildcard rtl/*.sv tb/*.sv tb/*.svh) $(BENCH_MODELS) design.json
+	$(call bench_build,$(BENCH)/rtl,$(BENCH_RTL))
+
+bench-rtl: $(BENCH)/rtl/obj/bench
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH)/rtl/runs.txt
+	@status=0; number=0; while read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  if $(MAKE) --no-print-directory -s bench-rtl-run NUMBER=$$number PLUSARGS="$$plusargs" \
+	      > $(BENCH)/rtl/run$$number.out 2>&1; then \
+	    echo "pass $$plusargs: $$(grep '^stall copies' $(BENCH)/rtl/run$$number.log)"; \
+	    echo "  replay: $$(tail -1 $(BENCH)/rtl/run$$number.out)"; \
+	  else \
+	    echo "FAIL $$plusargs, see $(BENCH)/rtl/run$$number.log and run$$number.out"; status=1; \
+	  fi; \
+	done < $(BENCH)/rtl/runs.txt; \
+	test $$number -gt 0 && exit $$status
+
+.PHONY: bench-rtl-run
+bench-rtl-run:
+	$(call bench_run,$(BENCH)/rtl,run$(NUMBER),$(PLUSARGS) +transactions)
+	grep '^txn ' $(BENCH)/rtl/run$(NUMBER).log > $(BENCH)/rtl/run$(NUMBER).txn
+	python3 model/route_computer.py replay $(BENCH)/rtl/run$(NUMBER).txn
+
+bench-workload: $(BENCH)/rtl/obj/bench
+	$(call bench_run,$(BENCH)/rtl,workload,+test=workload +transactions)
+	grep '^txn ' $(BENCH)/rtl/workload.log > $(BENCH)/workload.txn
+	python3 model/route_computer.py replay $(BENCH)/workload.txn
+
+# The replay seen failing: one response's cost changed by one in the log
+bench-workload-bad: bench-workload
+	python3 tests/cases/transactions_wrong_cost.py $(BENCH)/workload.txn $(BENCH)/workload_bad.txn
+	python3 model/route_computer.py replay $(BENCH)/workload_bad.txn
+
+# The stall copies assertion seen failing: one copy's input altered
+bench-stall-copies-bad:
+	$(call bench_altered,$(BENCH)/stall_copies_bad,rc_stall_control.sv,tests/cases/stall_copy_altered.sed)
+	$(call bench_run,$(BENCH)/stall_copies_bad,backpressure,+test=backpressure)
+
+# The reset register write test seen failing: a write in S6 kept through reset
+bench-reset-write-bad:
+	$(call bench_altered,$(BENCH)/reset_write_bad,rc_pipeline_registers.sv,tests/cases/reset_register_write_kept.sed)
+	$(call bench_run,$(BENCH)/reset_write_bad,reset_register_write,+test=reset_register_write)
+
 # Clock tree, with setup and hold repair at both corners
 .PHONY: cts
 cts: $(BUILD)/cts.odb

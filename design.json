@@ -34,7 +34,7 @@
       "+test=feedback_hold",
       "+test=write_stall",
       "+test=update_order",
-      "+test=reset_stalled,reset_registers",
+      "+test=reset_stalled,reset_registers,reset_register_write",
       "+test=reset_transfer",
       "+test=hyperx",
       "+test=cases",

@@ -390,7 +390,9 @@ across two rising edges of ``core_clk``.
   accepted before ``core_rst_n`` falls, or an update of a sample taken before
   it, is either made whole or not made at all, and which is free. No other
   table entry changes, so the tables otherwise keep their contents.
-* Registers take their reset values.
+* Registers take their reset values. A register write accepted before
+  ``core_rst_n`` falls is never seen after the reset, however close to the
+  fall it was accepted.
 * ``req_ready`` rises within 6 cycles after ``core_rst_n`` rises. A request
   accepted in the first cycle of ``req_ready`` is handled normally.
 

@@ -4,7 +4,7 @@
 import argparse
 import re
 import sys
-from collections import namedtuple
+from collections import deque, namedtuple
 from pathlib import Path
 
 CANDIDATES = 16
@@ -485,11 +485,152 @@ def check_cases(path, lanes=None):
     return errors
 
 
+# testbench transaction logs
+
+# Fields after "txn CYCLE KIND" on each kind of line, all decimal
+TRANSACTION_FIELDS = {
+    "request": ("op", "dest", "index", "data"),
+    "sample": ("dest", "index", "value"),
+    "response": ("presented", "none", "index", "router", "port", "hops", "cost"),
+    "reset": ("recent_writes",),
+    "ready": (),
+    "end": ("requests", "samples", "responses", "resets"),
+}
+
+Transaction = namedtuple("Transaction", "line cycle kind fields")
+
+
+def parse_transactions(lines):
+    """Transactions of a testbench log written with +transactions.
+
+    Every non-empty line is "txn CYCLE KIND FIELDS", in cycle order. A request
+    or sample line is written at the edge that takes it, a response line at the
+    edge that takes the response, with the cycle in which it was first
+    presented. "reset" is the first edge with core_rst_n low, with the number
+    of last table writes that the testbench takes as possibly cut by it.
+    "ready" is the first edge of req_ready after a reset, and "end" closes the
+    log with its counts.
+    """
+    transactions = []
+    for number, text in enumerate(lines, 1):
+        words = text.split()
+        if not words:
+            continue
+        if len(words) < 3 or words[0] != "txn" or words[2] not in TRANSACTION_FIELDS:
+            raise ValueError(f"line {number}: not a transaction: {text.strip()!r}")
+        names = TRANSACTION_FIELDS[words[2]]
+        if len(words) != 3 + len(names) or not all(word.isdigit() for word in words[3:] + [words[1]]):
+            raise ValueError(f"line {number}: expected txn CYCLE {words[2]} {' '.join(names).upper()}: "
+                             f"{text.strip()!r}")
+        fields = dict(zip(names, (int(word) for word in words[3:])))
+        transaction = Transaction(number, int(words[1]), words[2], fields)
+        if transactions and transaction.cycle < transactions[-1].cycle:
+            raise ValueError(f"line {number}: cycle {transaction.cycle} after {transactions[-1].cycle}")
+        if transactions and transactions[-1].kind == "end":
+            raise ValueError(f"line {number}: after the end line")
+        transactions.append(transaction)
+    if not transactions:
+        raise ValueError("no transactions")
+    if transactions[-1].kind != "end":
+        raise ValueError(f"no end line after line {transactions[-1].line} (truncated log?)")
+    return transactions
+
+
+class ReplayResult:
+    def __init__(self):
+        self.errors = []
+        self.counts = {"request": 0, "sample": 0, "response": 0, "reset": 0}
+        self.exact = 0
+        self.free = 0
+        self.undefined = 0
+
+
+def replay(transactions, lanes=None):
+    """Drives the model with a transaction log and compares every response.
+
+    A response is exact when the model allows one value only. Where the
+    specification leaves the outcome free (samples inside the route's window,
+    a sample and a congestion write close together, a table write cut by a
+    reset), the observed response must be one of the model's possible ones,
+    and it is counted as free. A route that reads an unwritten entry has an
+    undefined response and is counted apart.
+    """
+    model = RouteComputer(lanes)
+    result = ReplayResult()
+    outstanding = deque()
+    table_writes = []
+    last_answered = 0
+
+    # Samples may be ignored from power-on or a reset until req_ready first rises
+    closed = True
+
+    for transaction in transactions:
+        fields = transaction.fields
+        where = f"line {transaction.line}, cycle {transaction.cycle}"
+        if transaction.kind in result.counts:
+            result.counts[transaction.kind] += 1
+        try:
+            if transaction.kind == "request":
+                route = model.request(fields["op"], fields["dest"], fields["index"], fields["data"],
+                                      transaction.cycle)
+                if route is not None:
+                    outstanding.append(route)
+                elif fields["op"] in (OP_PATH_WRITE, OP_CONGESTION_WRITE):
+                    table_writes.append(model.sequence)
+            elif transaction.kind == "sample":
+                model.feedback(fields["dest"], fields["index"], fields["value"], transaction.cycle,
+                               may_ignore=closed)
+            elif transaction.kind == "response":
+                observed = Response(fields["none"], fields["index"], fields["router"], fields["port"],
+                                    fields["hops"], fields["cost"])
+                if not outstanding:
+                    result.errors.append(f"{where}: response {observed} with no route outstanding")
+                    continue
+                route = outstanding.popleft()
+                last_answered = route.sequence
+                possible = model.possible_responses(route, fields["presented"])
+                if UNDEFINED in possible:
+                    result.undefined += 1
+                elif observed not in possible:
+                    shown = ", ".join(str(response) for response in sorted(possible))
+                    result.errors.append(f"{where}: route to {route.dest} hash {route.flow_hash} "
+                                         f"accepted in cycle {route.cycle}: got {observed}, "
+                                         f"model allows {shown}")
+                elif len(possible) == 1:
+                    result.exact += 1
+                else:
+                    result.free += 1
+            elif transaction.kind == "reset":
+                # A table write is surely made once a route accepted after it is answered. The
+                # specification gives no time in which a write is surely made, so writes older
+                # than the testbench's settling time (its recent_writes) count as made too.
+                uncertain = sum(1 for sequence in table_writes if sequence > last_answered)
+                model.reset(transaction.cycle, min(uncertain, fields["recent_writes"]))
+                outstanding.clear()
+                table_writes = []
+                closed = True
+            elif transaction.kind == "ready":
+                closed = False
+            else:
+                seen = (result.counts["request"], result.counts["sample"], result.counts["response"],
+                        result.counts["reset"])
+                stated = (fields["requests"], fields["samples"], fields["responses"], fields["resets"])
+                if seen != stated:
+                    result.errors.append(f"{where}: end line counts {stated}, log holds {seen}")
+                if outstanding:
+                    result.errors.append(f"{where}: {len(outstanding)} routes without a response")
+        except ValueError as error:
+            result.errors.append(f"{where}: {error}")
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("check", help="replay a directed case file against the model")
     check.add_argument("file")
+    replay_command = commands.add_parser("replay", help="replay a testbench transaction log against the model")
+    replay_command.add_argument("file")
     route = commands.add_parser("route", help="print the response of one route on reset registers")
     route.add_argument("dest", type=lambda text: int(text, 0))
     route.add_argument("flow_hash", type=lambda text: int(text, 0))
@@ -505,6 +646,25 @@ def main():
         words = len(read_case_words(arguments.file))
         print(f"{arguments.file}: {words} words, {len(errors)} mismatches")
         return 1 if errors else 0
+
+    if arguments.command == "replay":
+        try:
+            transactions = parse_transactions(Path(arguments.file).read_text().splitlines())
+        except (OSError, ValueError) as error:
+            print(f"{arguments.file}: {error}")
+            return 1
+        result = replay(transactions, arguments.lanes)
+        for error in result.errors[:20]:
+            print(error)
+        compared = result.counts["response"] - result.undefined
+        print(f"{arguments.file}: {result.counts['request']} requests, {result.counts['sample']} samples, "
+              f"{result.counts['reset']} resets, {compared} responses compared "
+              f"({result.exact} exactly determined, {result.free} in a free window), "
+              f"{result.undefined} undefined and not compared, {len(result.errors)} mismatches")
+        if compared == 0:
+            print(f"{arguments.file}: no response was compared")
+            return 1
+        return 1 if result.errors else 0
 
     model = RouteComputer(arguments.lanes)
     fields = [[int(field, 0) for field in text.split(":")] for text in arguments.entries]

@@ -8,6 +8,9 @@ package route_model;
   localparam int BASE_LATENCY = 10;
   localparam int LATENCY_LIMIT = 12;
 
+  // Edges at which stall_copies_check compared the stall registers, zero where it is not built in
+  int unsigned stall_copy_edges = 0;
+
   typedef struct packed {
     logic [511:0] health;
     logic [31:0][7:0] load;

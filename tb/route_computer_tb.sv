@@ -59,6 +59,9 @@ module route_computer_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // The parallel stall registers are compared by stall_copies_check, which make's own RTL runs bind
+  // to rc_stall_control. Sign-off's runs leave it out, because its bench may not reach inside the
+  // design, so the assertion is not active in sign-off's RTL or netlist runs.
   route_computer dut (.*);
 
   typedef struct packed {
@@ -143,6 +146,7 @@ module route_computer_tb;
     bit checks_armed;
     bit allow_unchecked;
     bit trace;
+    bit transactions;
 
     // Model state
     registers_t registers;
@@ -217,6 +221,10 @@ module route_computer_tb;
     int samples_refused;
     int resets_seen;
     int max_latency;
+    int logged_requests;
+    int logged_samples;
+    int logged_responses;
+    int logged_resets;
     bit measure_latency;
     bit measure_rate;
     int rate_accepted;
@@ -440,6 +448,10 @@ module route_computer_tb;
       if (trace) begin
         $display("trace %0d: accept op %0d dest 0x%03h index %0d data 0x%04h", cycle, item.op, item.dest, item.index, item.data);
       end
+      if (transactions) begin
+        $display("txn %0d request %0d %0d %0d %0d", cycle, item.op, item.dest, item.index, item.data);
+        logged_requests++;
+      end
       if (item.op == OP_ROUTE) begin
         route_t route;
         int eithers;
@@ -539,6 +551,10 @@ module route_computer_tb;
       if (trace) begin
         $display("trace %0d: sample dest 0x%03h index %0d value %0d", cycle, dest, index, current_sample.sample);
       end
+      if (transactions) begin
+        $display("txn %0d sample %0d %0d %0d", cycle, dest, index, current_sample.sample);
+        logged_samples++;
+      end
       // Samples that can still be waiting in the queue arrived in the last D cycles
       while (arrivals.size() > 0 && arrivals[0] < cycle - UPDATE_DELAY) begin
         void'(arrivals.pop_front());
@@ -621,6 +637,11 @@ module route_computer_tb;
         return;
       end
       route = expected.pop_front();
+      if (transactions) begin
+        $display("txn %0d response %0d %0d %0d %0d %0d %0d %0d", cycle, head_presented,
+                 got.none, got.index, got.router, got.port, got.hops, got.cost);
+        logged_responses++;
+      end
       if (trace) begin
         $display("trace %0d: response to route %0d: %s", cycle, route.number, show(got));
       end
@@ -727,6 +748,11 @@ module route_computer_tb;
           if (trace) begin
             $display("trace %0d: reset", cycle);
           end
+          // The table writes that the bench takes as possibly cut, the last ones accepted
+          if (transactions) begin
+            $display("txn %0d reset %0d", cycle, recent_writes.size());
+            logged_resets++;
+          end
           reset_model();
           in_reset = 1'b1;
           resets_seen++;
@@ -748,6 +774,9 @@ module route_computer_tb;
             waiting_ready = 1'b0;
             feedback_open = 1'b1;
             first_ready_cycle = cycle;
+            if (transactions) begin
+              $display("txn %0d ready", cycle);
+            end
           end else if (cycle - release_cycle >= 6) begin
             fail($sformatf("req_ready still low %0d cycles after core_rst_n rose", cycle - release_cycle));
             waiting_ready = 1'b0;
@@ -867,6 +896,14 @@ module route_computer_tb;
                writes_accepted, samples_kept, samples_uncertain, samples_refused, resets_seen, cycle, max_outstanding);
       if (errors == 0 && responses_checked == 0 && cases_compared == 0) begin
         fail("no response was checked");
+      end
+      if (stall_copy_edges > 0) begin
+        $display("stall copies equal at %0d edges", stall_copy_edges);
+      end else begin
+        $display("stall copies not compared: stall_copies_check is not bound in this build");
+      end
+      if (transactions) begin
+        $display("txn %0d end %0d %0d %0d %0d", cycle, logged_requests, logged_samples, logged_responses, logged_resets);
       end
       if (errors == 0) begin
         $display("BENCH PASS");
@@ -1120,6 +1157,10 @@ module route_computer_tb;
       samples_refused = 0;
       resets_seen = 0;
       max_latency = 0;
+      logged_requests = 0;
+      logged_samples = 0;
+      logged_responses = 0;
+      logged_resets = 0;
       measure_latency = 1'b0;
       measure_rate = 1'b0;
       rate_accepted = 0;
@@ -1130,6 +1171,9 @@ module route_computer_tb;
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       trace = $test$plusargs("trace");
+      // Transactions for the reference model's replay go to the log with a "txn" prefix, because
+      // a sign-off bench writes no files
+      transactions = $test$plusargs("transactions");
       random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
       if (random_state == 0) begin
         random_state = 1;
@@ -1170,6 +1214,7 @@ module route_computer_tb;
           "reset_stalled": test_reset_stalled();
           "reset_transfer": test_reset_transfer();
           "reset_registers": test_reset_registers();
+          "reset_register_write": test_reset_register_write();
           "hyperx": test_hyperx();
           "cases": test_cases();
           "random": test_random();

@@ -834,6 +834,70 @@
     endtask
 
     //---------------------------------------------------------------------------
+    // A register write accepted just before core_rst_n falls is not seen after the reset
+
+    task automatic test_reset_register_write();
+      logic [8:0] dest;
+      int word;
+      int port;
+      logic [8:0] addresses [5];
+      logic [15:0] values [5];
+      logic [15:0][15:0] path;
+      logic [15:0][7:0] congestion;
+      allow_unchecked = 1'b0;
+      set_ready(READY_HIGH);
+
+      // Every candidate through a router of one health word and one port, non-minimal, with congestion
+      word = 9;
+      port = 13;
+      dest = 9'h1A5;
+      for (int lane = 0; lane < 16; lane++) begin
+        path_write(dest, 4'(lane), {9'(16 * word + lane), 5'(port), 2'(lane % 4)});
+        congestion_write(dest, 4'(lane), 8'(20 + 3 * lane));
+      end
+      settle();
+      path = '0;
+      congestion = '0;
+      for (int lane = 0; lane < 16; lane++) begin
+        path[lane] = want_path[dest][lane];
+        congestion[lane] = want_congestion[dest][lane];
+      end
+
+      // One register of each landing stage: S4 (health, load, topology), S5 (path weight), S6 (bias)
+      addresses = '{9'(word), REG_LOAD_BASE + 9'(port), REG_TOPOLOGY, REG_PATH_WEIGHT, REG_BIAS};
+      values = '{16'h0000, 16'h00FF, 16'h0014, 16'h003F, 16'h1000};
+
+      // Distance is the number of edges between the write's acceptance and the fall of core_rst_n,
+      // so that the reset finds the write in each stage from the input register to S6, and after it
+      foreach (addresses[slot]) begin
+        for (int distance = 0; distance <= 10; distance++) begin
+          int accept_at;
+          int errors_before;
+          logic [3:0] hash;
+          drain();
+          hash = 4'(random_word());
+          if (evaluate(write_register(reset_registers(), addresses[slot], values[slot]), dest, hash, path, congestion)
+              == evaluate(reset_registers(), dest, hash, path, congestion)) begin
+            fail($sformatf("bench: register 0x%03h at 0x%04h does not change the route to 0x%03h", addresses[slot], values[slot], dest));
+          end
+          accept_at = cycle + 3;
+          register_write(addresses[slot], values[slot], accept_at);
+          reset_pulse(accept_at + 1 + distance, distance % 2 == 0 ? 0.3 : 0.7, 2);
+          if (last_request_accept != accept_at) begin
+            fail($sformatf("bench: register write accepted in cycle %0d, not %0d", last_request_accept, accept_at));
+          end
+          errors_before = errors;
+          route(dest, hash);
+          drain();
+          if (errors != errors_before) begin
+            fail($sformatf("register 0x%03h, written with %0d edges between its acceptance and the fall of core_rst_n, was not at its reset value after the reset",
+                           addresses[slot], distance));
+          end
+        end
+      end
+    endtask
+
+    //---------------------------------------------------------------------------
     // HyperX hop counts and minimal paths (DR8)
 
     function automatic logic [8:0] hyperx_router(int width, int x_side, int y_side, int x, int y);

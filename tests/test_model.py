@@ -257,6 +257,58 @@ def test_reset():
     assert costs == {0, 50 * 16}
 
 
+# transaction log replay
+
+REPLAY_LOG = """txn 9 ready
+txn 20 request 1 128 0 {entry}
+txn 21 request 2 128 0 10
+txn 22 request 0 128 0 0
+txn 32 response 32 0 0 128 3 1 160
+txn 40 end 3 0 1 0
+"""
+
+
+def replay_log(**changes):
+    log = REPLAY_LOG.format(entry=rc.make_path_entry(128, 3, 1))
+    for old, new in changes.items():
+        log = log.replace(old.replace("_", " "), new)
+    return log.splitlines()
+
+
+# One lane evaluated: candidate 0 is minimal, so cost = 10 * 1.0 = 160 in u12.4
+def test_replay_agrees():
+    result = rc.replay(rc.parse_transactions(replay_log()), lanes=1)
+    assert result.errors == [] and result.exact == 1 and result.free == 0
+
+
+def test_replay_mismatch():
+    result = rc.replay(rc.parse_transactions(replay_log(**{"1_160": "1 161"})), lanes=1)
+    assert len(result.errors) == 1 and "got Response" in result.errors[0]
+
+
+def test_replay_end_counts():
+    result = rc.replay(rc.parse_transactions(replay_log(**{"end_3": "end 4"})), lanes=1)
+    assert len(result.errors) == 1 and "end line counts" in result.errors[0]
+
+
+def test_replay_rejects_bad_logs():
+    bad_logs = {
+        "empty": [],
+        "truncated": replay_log()[:-1],
+        "unknown kind": replay_log() + ["txn 41 pause"],
+        "short line": [line.replace(" 160", "") for line in replay_log()],
+        "not a number": [line.replace("request 2", "request x") for line in replay_log()],
+        "foreign line": ["BENCH PASS"] + replay_log(),
+        "cycle order": [replay_log()[1], replay_log()[0]] + replay_log()[2:],
+    }
+    for name, lines in bad_logs.items():
+        try:
+            rc.parse_transactions(lines)
+        except ValueError:
+            continue
+        raise AssertionError(f"{name} log parsed")
+
+
 def main():
     tests = [(name, test) for name, test in globals().items()
              if name.startswith("test_") and callable(test)]
