@@ -1,11 +1,14 @@
 Design review
 =============
 
-The plan was reviewed twice, each time against the requirements alone. Each
-finding below came with a concrete case that fails, and each was settled in
-the plan or in the Route computer interface before design work went on. DR1
-to DR13 come from the review of the architecture, and DR14 to DR17 from the
-review of the design specification that followed.
+The plan was reviewed twice, each time against the requirements alone, and
+the signed-off block was read through once more. Each finding below came
+with a concrete case that fails. DR1 to DR13 come from the review of the
+architecture and DR14 to DR17 from the review of the design specification
+that followed, and each of them was settled in the plan or in the Route
+computer interface before design work went on. DR18 to DR22 come from a
+read-through of the signed-off block's documents, scripts and run records
+against what its final database and bench show.
 
 The last column names the check that covers each finding. Testbench runs are
 given by their ``+test`` name, and every one of them passes on the current RTL.
@@ -191,3 +194,73 @@ Design specification review
        testbench accepts any of them.
      - Reference model tests, ``+test=update_order`` and
        ``+test=feedback_hold``
+
+Signed-off layout and bench
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR18
+     - The plan and the README put each lane quad under its path bank, but
+       the placement has no region or group. On the final database the quad
+       centroids lie between x = 56 and 84 um, against banks centred at 9.6
+       to 121.9 um, and the S4 health selects carry 37 to 58 ps of wire
+       against the 9.4 ps left on the worst one.
+     - medium
+     - The plan's floorplan section and the README describe the placement
+       as measured, with its cost. The table-data paths keep 400 to 670 ps
+       of slack. Regions per quad are given as an estimate only, since a
+       gain on S4 needs a bitmap copy per half, which the frozen RTL lacks.
+     - ``make placement-groups`` and ``make group-paths`` on the final
+       database, run record Placement of the units, SRAM input buffers and
+       cell origins. ``make placement-groups-bad`` fails on a group that
+       matches nothing.
+   * - DR19
+     - The plan said that the macro channels hold the SRAM input hold
+       buffers behind a partial blockage, but the floorplan removes the rows
+       of the macro band and blocks it whole, channels included.
+     - low
+     - The plan now says what the floorplan does and why (the channels keep
+       their tracks for the pin wires). 12 of the 828 SRAM inputs have a
+       hold buffer, and the address buffers sit 6 to 7 um below the pins.
+     - ``make macro-channels``, same run record
+   * - DR20
+     - The 12,077 placed cells beyond sign-off's count of 35,942 were never
+       split by origin, and the plan's 7,200 added cells were not measured.
+     - low
+     - The plan's size section splits them: 3,817 kept synthesis buffers,
+       5,674 hold, 918 clock tree, 902 slew and wire repair, 652 setup
+       repair, 113 port buffers and 1 tie, beside the planned and measured
+       unit counts.
+     - ``make cell-classes`` and ``make placement-groups``, same run record
+   * - DR21
+     - The stall registers of the four lane quads, the middle and the back
+       are parallel copies of one next-state function, and only the bench's
+       responses held them equal. A copy with an altered input fails only
+       some runs.
+     - medium
+     - An assertion bound to the stall control holds every copy equal at
+       every edge after reset. Sign-off's bench may not reach inside the
+       design, so the assertion runs in the project's own RTL runs of every
+       bench setting and in none of sign-off's runs. The netlists are
+       checked through the bench's responses only.
+     - ``make bench-rtl`` in CI. ``make bench-stall-copies-bad`` fails on a
+       copy with an altered input.
+   * - DR22
+     - The specification did not say what becomes of a register write still
+       in the pipeline when ``core_rst_n`` falls. RTL that keeps an S6 write
+       through reset passes every earlier bench run.
+     - medium
+     - The Route computer interface, section Reset, states that such a write
+       is never seen after the reset, which is what the RTL does, since
+       reset clears the write valid bits of S2 to S6.
+     - ``+test=reset_register_write`` in sign-off's run 6, five registers
+       written 0 to 10 edges before the fall and read by a route after a
+       minimum reset. ``make bench-reset-write-bad`` fails.
