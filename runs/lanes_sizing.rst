@@ -10,12 +10,12 @@ trial hold repair gave 39,829 placed cells at 56.6% utilization (run
 ``synthesis_vt_mix``, LVT). One lane maps to about 1,850 cells, so 12 lanes
 would give about 32,400.
 
-================  ===========  ===================
-``LANES``         synthesized  placed, hold trial
-================  ===========  ===================
-16 (measured)     39,141       39,829
-12 (estimate)     about 31,700 about 32,400
-================  ===========  ===================
+================  ============  ===================
+``LANES``         synthesized   placed, hold trial
+================  ============  ===================
+16 (measured)     39,141        39,829
+12 (estimate)     about 31,700  about 32,400
+================  ============  ===================
 
 Sixteen is the largest count that the architecture accepts and the nearest to
 50,000, so ``LANES`` stays at 16. The trial hold repair ran with ideal clocks,

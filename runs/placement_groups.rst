@@ -55,16 +55,16 @@ Of the other cells, 1,546 feed lanes of more than one quad (the request
 field and weight broadcast), 364 feed several units, 2,393 feed only SRAM
 inputs, 3,791 only scan inputs, 97 only ports, and 918 are clock tree.
 
-====  ======  ===============  ========  ==========================================
-bank  orient  x (um)           pin edge  lanes fed by its staging register (traced)
-====  ======  ===============  ========  ==========================================
-P0    R180    1.24 to 17.96    east      0 to 3
-C0    MX      27.54 to 44.26   west      0 to 7
-P1    R180    44.26 to 60.98   east      4 to 7
-P2    MX      70.56 to 87.28   west      8 to 11
-C1    R180    87.28 to 104.00  east      8 to 15
-P3    MX      113.58 to 130.30 west      12 to 15
-====  ======  ===============  ========  ==========================================
+====  ======  ================  ========  ==========================================
+bank  orient  x (um)            pin edge  lanes fed by its staging register (traced)
+====  ======  ================  ========  ==========================================
+P0    R180    1.24 to 17.96     east      0 to 3
+C0    MX      27.54 to 44.26    west      0 to 7
+P1    R180    44.26 to 60.98    east      4 to 7
+P2    MX      70.56 to 87.28    west      8 to 11
+C1    R180    87.28 to 104.00   east      8 to 15
+P3    MX      113.58 to 130.30  west      12 to 15
+====  ======  ================  ========  ==========================================
 
 The quads do not lie under their banks. Quad 0's centroid is 47 um east of
 P0's centre (9.6 um) and quad 3's is 38 um west of P3's (121.9 um), and all
@@ -114,20 +114,20 @@ so no standard cell sits in a channel (``standard cells above the top row:
 SRAM input back through its buffers to the first cell that is not a buffer
 gives:
 
-====  =======  ====  =======  ====  ========  ===========================  =================
-bank  pins     pins  buffers  hold  chain     first buffer from the pin    driver from the
-                                    (median)  dx, dy, distance (median) um pin, median (max)
-====  =======  ====  =======  ====  ========  ===========================  =================
-P0    addr_in  8     22       6     3         9.4, 6.7, 16.2               31.8 (34.3)
-P1    addr_in  8     16       0     2         0.8, 6.5, 7.3                35.7 (39.1)
-P2    addr_in  8     16       0     2         0.8, 6.7, 7.7                45.3 (48.7)
-P3    addr_in  8     24       0     3         9.4, 6.7, 16.2               88.3 (91.7)
-C0    addr_in  8     14       6     2         10.5, 6.4, 16.8              22.2 (24.7)
-C1    addr_in  8     16       0     2         13.1, 6.7, 19.7              78.7 (82.1)
-P0-P3 wd_in    512   0        0     0         --                           31 to 33 (98.8)
-C0    wd_in    128   81       0     0         5.4, 36.7, 43.1              78.6 (94.8)
-C1    wd_in    128   28       0     0         7.3, 42.5, 49.8              64.9 (93.9)
-====  =======  ====  =======  ====  ========  ===========================  =================
+=====  =======  ====  =======  ====  ========  =============================  =================
+bank   pins     pins  buffers  hold  chain     first buffer from the pin      driver from the
+                                     (median)  dx, dy, distance (median) um   pin, median (max)
+=====  =======  ====  =======  ====  ========  =============================  =================
+P0     addr_in  8     22       6     3         9.4, 6.7, 16.2                 31.8 (34.3)
+P1     addr_in  8     16       0     2         0.8, 6.5, 7.3                  35.7 (39.1)
+P2     addr_in  8     16       0     2         0.8, 6.7, 7.7                  45.3 (48.7)
+P3     addr_in  8     24       0     3         9.4, 6.7, 16.2                 88.3 (91.7)
+C0     addr_in  8     14       6     2         10.5, 6.4, 16.8                22.2 (24.7)
+C1     addr_in  8     16       0     2         13.1, 6.7, 19.7                78.7 (82.1)
+P0-P3  wd_in    512   0        0     0         --                             31 to 33 (98.8)
+C0     wd_in    128   81       0     0         5.4, 36.7, 43.1                78.6 (94.8)
+C1     wd_in    128   28       0     0         7.3, 42.5, 49.8                64.9 (93.9)
+=====  =======  ====  =======  ====  ========  =============================  =================
 
 The enables take 0 to 2 buffers each. Of 828 SRAM inputs, only 12 have a
 hold buffer in series (the addresses of P0 and C0), and the other 218
@@ -148,22 +148,22 @@ what it added. A placed cell whose name is in the synthesized netlist is
 counted as synthesized; every other one carries the name prefix of the
 tool that made it (``cell-classes``):
 
-==============================  =====  ===================================================
-class                           cells  identified by
-==============================  =====  ===================================================
-synthesis buffers, kept         3,817  name in the synthesized netlist, BUF master (50
-                                       of 3,867 removed by the flow)
-synthesis tie, kept             1      TIEHIx1 (1 of 2 removed)
-hold buffers                    5,674  ``hold*`` (repair_timing -hold, tree, global route
-                                       and ECO), ``hold_eco_*`` (6, hold touch-up)
-setup repair                    652    ``rebuffer*`` 641, ``clone*`` 11 (2 of them cloned
-                                       gates)
-slew, capacitance, long wires   902    ``wire*`` 517, ``load_slew*`` 385 (repair_design)
-port buffers                    113    ``input*`` 65, ``output*`` 48 (buffer_ports)
-clock tree buffers              918    ``clkbuf_*`` and ``delaybuf_*`` 896, SRAM clock
-                                       ``clock_macro_*`` 19, ``far_sinks_*`` 3
-total                           12,077 48,019 less 35,942
-==============================  =====  ===================================================
+==============================  ======  ===================================================
+class                           cells   identified by
+==============================  ======  ===================================================
+synthesis buffers, kept         3,817   name in the synthesized netlist, BUF master (50
+                                        of 3,867 removed by the flow)
+synthesis tie, kept             1       TIEHIx1 (1 of 2 removed)
+hold buffers                    5,674   ``hold*`` (repair_timing -hold, tree, global route
+                                        and ECO), ``hold_eco_*`` (6, hold touch-up)
+setup repair                    652     ``rebuffer*`` 641, ``clone*`` 11 (2 of them cloned
+                                        gates)
+slew, capacitance, long wires   902     ``wire*`` 517, ``load_slew*`` 385 (repair_design)
+port buffers                    113     ``input*`` 65, ``output*`` 48 (buffer_ports)
+clock tree buffers              918     ``clkbuf_*`` and ``delaybuf_*`` 896, SRAM clock
+                                        ``clock_macro_*`` 19, ``far_sinks_*`` 3
+total                           12,077  48,019 less 35,942
+==============================  ======  ===================================================
 
 Taps (1,809), filler (264,717) and the macros are in neither count. The
 198 clock gates are synthesized cells and count in 35,942. Of the hold
