@@ -295,21 +295,81 @@ $(FINAL)/route_computer.gds: $(FINAL)/route_computer.odb
 	grep -E "ERROR|WARN" $(BUILD)/gds.log || true
 
 # Hand-off views: abstract, timing models and SPEF one corner a session,
-# netlist and SDC
+# netlist, and the SDC of each mode. With a build older than the checkout,
+# make -o $(FINAL)/route_computer.odb views rebuilds the views alone.
 VIEWS := build/flow/views
+VIEW_MODES := func shift
 .PHONY: views
 views: $(VIEWS)/route_computer.lef $(VIEWS)/route_computer_slow.lib $(VIEWS)/route_computer_fast.lib \
-	$(FINAL)/route_computer.gds
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/route_computer_$(mode).sdc) $(FINAL)/route_computer.gds
 
 $(VIEWS)/route_computer_%.lib: $(FINAL)/route_computer.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
 	mkdir -p $(VIEWS)
 	VIEW=$* INPUT=$< VIEWS=$(VIEWS) SDC=constraints/func.sdc \
 	$(OPENROAD) -log $(VIEWS)/$*.log flow/views.tcl
 
-$(VIEWS)/route_computer.lef: $(FINAL)/route_computer.odb $(VIEWS)/route_computer_slow.lib flow/views.tcl constraints/func.sdc
+$(VIEWS)/route_computer.lef: $(FINAL)/route_computer.odb flow/views.tcl
 	mkdir -p $(VIEWS)
-	VIEW=abstract INPUT=$< VIEWS=$(VIEWS) NETLIST=$(FINAL)/route_computer.v SDC=constraints/func.sdc \
+	VIEW=abstract INPUT=$< VIEWS=$(VIEWS) NETLIST=$(FINAL)/route_computer.v \
 	$(OPENROAD) -log $(VIEWS)/abstract.log flow/views.tcl
+
+$(VIEWS)/route_computer_%.sdc: $(FINAL)/route_computer.odb $(VIEWS)/route_computer_slow.lib flow/views.tcl \
+		flow/settings.tcl constraints/%.sdc
+	VIEW=sdc MODE=$* INPUT=$< VIEWS=$(VIEWS) SPEF=$(VIEWS)/route_computer_slow.spef SDC=constraints/$*.sdc \
+	$(OPENROAD) -log $(VIEWS)/sdc_$*.log flow/views.tcl
+
+# Read-back of the views as the NIC top reads them: two instances linked
+# from the abstract and timed with each model in each mode, the netlist
+# timed flat with its SPEF and the mode SDC, and the GDS against the
+# abstract. The -bad target reads an abstract without one pin and must
+# fail.
+READBACK := build/integration/readback
+READBACK_OPENROAD := openroad -exit -no_init -threads 4
+.PHONY: views-readback views-readback-bad
+define readback
+	mkdir -p $(1)
+	for view in $(2) $(VIEWS)/route_computer_slow.lib $(VIEWS)/route_computer_fast.lib \
+	    $(foreach mode,$(VIEW_MODES),$(VIEWS)/route_computer_$(mode).sdc) $(VIEWS)/route_computer.v \
+	    $(VIEWS)/route_computer_slow.spef $(VIEWS)/route_computer_fast.spef $(FINAL)/route_computer.gds; do \
+	  test -s $$view || { echo "readback: FAIL, no view $$view"; exit 1; }; \
+	done
+	status=0; \
+	for corner in slow fast; do for mode in $(VIEW_MODES); do \
+	  CORNER=$$corner MODE=$$mode LEF=$(2) VIEWS=$(VIEWS) TOP=$(3) OUT=$(1) \
+	    $(READBACK_OPENROAD) -log $(1)/top_$${corner}_$$mode.log flow/readback_top.tcl > /dev/null || status=1; \
+	  grep -E '^readback' $(1)/top_$${corner}_$$mode.log || status=1; \
+	  CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) OUT=$(1) sta -no_init -no_splash -threads 4 -exit flow/readback_flat.tcl \
+	    > $(1)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^readback|^Error' $(1)/flat_$${corner}_$$mode.log || status=1; \
+	done; done; \
+	$(PYTHON_EXE) flow/readback_gds.py $(FINAL)/route_computer.gds $(2) > $(1)/gds.log || status=1; \
+	cat $(1)/gds.log; \
+	python3 flow/readback_ports.py $(1) $(VIEWS) $(2) > $(1)/ports.log || status=1; \
+	cat $(1)/ports.log; \
+	exit $$status
+endef
+
+views-readback:
+	$(call readback,$(READBACK),$(VIEWS)/route_computer.lef,tests/cases/nic_top.v)
+
+views-readback-bad:
+	mkdir -p $(READBACK)_bad
+	sed -f tests/cases/readback_drop_pin.sed $(VIEWS)/route_computer.lef > $(READBACK)_bad/route_computer.lef
+	! cmp -s $(VIEWS)/route_computer.lef $(READBACK)_bad/route_computer.lef
+	$(call readback,$(READBACK)_bad,$(READBACK)_bad/route_computer.lef,tests/cases/nic_top.v)
+
+# Clock insertion delay at the flops and SRAM clock pins, on the final
+# database with its SPEF, one corner a session
+.PHONY: views-clock
+views-clock:
+	test -f $(FINAL)/route_computer.odb && test -f $(FINAL)/route_computer.spef || \
+	  { echo "views-clock: FAIL, no final database or SPEF"; exit 1; }
+	mkdir -p $(READBACK)
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner INPUT=$(FINAL)/route_computer.odb SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc \
+	    OUT=$(READBACK) $(READBACK_OPENROAD) -log $(READBACK)/clock_$$corner.log flow/readback_clock.tcl > /dev/null || status=1; \
+	  grep -E '^readback|rror' $(READBACK)/clock_$$corner.log; \
+	done; exit $$status
 
 # Every stage that is out of date (all of them from a clean checkout),
 # sign-off, then the project's own checks (make targets named in

@@ -1,0 +1,443 @@
+Route computer integration
+==========================
+
+The NIC top carries two instances of ``route_computer``, one for each 400
+Gb/s fabric port. Each is a flat ASAP7 macro with one clock, ``core_clk``,
+and the same GDS, abstract, timing models, parasitics, netlist and SDC serve
+both. These notes give what the top needs to place, power, clock and time
+them. The figures come from the final database in the working build, whose
+DEF and netlist are byte for byte those of the ``make signoff`` run in the
+run record Sign-off from a clean checkout, and from the views that
+``make views`` writes from it. Each figure names the target that made it.
+The SRAMs' views are typical only, so every figure that rests on an SRAM
+(its power, its clock pin, the paths through it) is an estimate.
+
+Views
+-----
+
+``make views`` writes the views into build/flow/views/ from
+build/flow/final/route_computer.odb, each timing model in an OpenROAD
+session of its own. With a build older than the checkout,
+``make -o build/flow/final/route_computer.odb views`` rebuilds the views
+alone. ``make views-readback`` reads every view back as the top does (run
+record Hand-off views read back).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+     - Corner or mode
+     - Rests on
+   * - Layout
+     - build/flow/final/route_computer.gds
+     - ``make gds``
+     - all
+     - final database; the six ``fakeram_256x128`` cells are empty and
+       take the SRAM layout from the top's merge
+   * - Abstract
+     - route_computer.lef
+     - ``make views``
+     - all
+     - final database
+   * - Timing model
+     - route_computer_slow.lib
+     - ``make views``
+     - SS, 0.63 V, 100 C
+     - final database, its extraction, the ``func`` constraints with
+       ``scan_en`` free; SRAM arcs from the typical view with 10% derate
+   * - Timing model
+     - route_computer_fast.lib
+     - ``make views``
+     - FF, 0.77 V, 0 C
+     - as the slow model
+   * - Parasitics
+     - route_computer_slow.spef, route_computer_fast.spef
+     - ``make views``
+     - SS, FF
+     - one extraction with the kit's single rule file, so the two files
+       differ only in the date of their header
+   * - Netlist
+     - route_computer.v
+     - ``make views``
+     - all
+     - final database, scan stitched, no supply ports
+   * - Constraints
+     - route_computer_func.sdc
+     - ``make views``
+     - ``func``
+     - constraints/func.sdc, written out with its reference register
+   * - Constraints
+     - route_computer_shift.sdc
+     - ``make views``
+     - ``shift``
+     - constraints/shift.sdc, written out with its reference register
+
+Abstract
+--------
+
+The block is 131.544 x 197.370 um with its origin at the lower left corner,
+and the core is 129.060 x 193.590 um from (1.242, 1.890) um. No cell of the
+block lies in the ring between the core and the die edge. Every signal pin
+is one rectangle of 0.024 x 0.084 um at the die edge (``core_clk`` is 0.3
+um deep).
+
+.. list-table:: Pins (``make views``, route_computer.lef)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - west
+     - M4
+     - ``req_*``, 33 pins
+     - y 97.116 to 100.188
+   * - east
+     - M4
+     - ``resp_*``, 40 pins
+     - y 62.364 to 66.108
+   * - north
+     - M5
+     - ``fb_*``, 22 pins
+     - x 64.764 to 66.780
+   * - south
+     - M5
+     - ``core_clk`` (x 65.772), ``core_rst_n``, ``scan_en``,
+       ``scan_out[7:0]`` (x 65.340 to 66.204), ``scan_in[7:0]`` (x 55.836
+       to 56.508)
+     - x 55.836 to 66.204
+
+The block uses M1 to M7 for its signals and M8 and M9 for its supply, and
+the abstract obstructs M1 to M9 over the whole die. The top therefore
+routes nothing over the block below the Pad layer, and its wires reach
+the pins from outside the die edge on M4 (west and east) and M5 (north and
+south). We suggest a placement halo of 1.08 um (four rows), the halo that
+the block keeps around its own SRAMs, so that the top's cells and taps keep
+clear of the pin mouths.
+
+Power
+-----
+
+The supply pins are the block's top straps, at 1.6 um width and a pitch of
+21.6 um for each net on both layers (flow/pdn.tcl, offset 2.0 um from the
+core edge, 1.6 um between VDD and VSS). The positions below are strap
+centres in block coordinates, read from route_computer.lef.
+
+.. list-table:: Supply pins (``make views``)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Direction
+     - First centre (um)
+     - Straps
+     - Extent (um)
+   * - VSS
+     - M9
+     - vertical
+     - x 3.242
+     - 6
+     - y 1.881 to 195.489
+   * - VDD
+     - M9
+     - vertical
+     - x 6.442
+     - 6
+     - y 1.881 to 195.489
+   * - VSS
+     - M8
+     - horizontal
+     - y 3.890
+     - 9
+     - x 1.242 to 130.302
+   * - VDD
+     - M8
+     - horizontal
+     - y 7.090
+     - 9
+     - x 1.242 to 130.302
+
+The straps stop at the core edge, so the top cannot join them by abutment.
+It lands on the M9 straps from above, through V9 from Pad straps that cross
+them, or with straps of its own placed exactly on the pins, which needs the
+top's M9 pitch and offset to match the table.
+
+On the sustained workload at TT the block draws 65.2 mW (internal 34.3 mW,
+switching 12.1 mW, leakage 0.9 mW, the clock network 7.5 mW, and the six
+SRAMs at the 3 mW each that the specification gives), which is 93 mA at
+0.7 V for each instance (``make signoff``, sign-off's power check, test
+``workload``). Its static drop, with ideal supplies on its six M9 straps of
+each net, is 1.04% on VDD (7.3 mV) and 1.10% on VSS (7.7 mV) (``make
+signoff``, sign-off's IR check). The specification's 2% holds for each rail
+from the top's supply to the cells, and the top's own drop to the block's
+M9 straps adds to the block's. That leaves the top 0.96% (6.7 mV) on VDD
+and 0.90% (6.3 mV) on VSS at each instance.
+
+Clock
+-----
+
+``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 11.3
+fF at SS and 12.2 fF at FF (the timing models). The insertion delay below
+runs from an ideal edge at the pin, on the final database with its SPEF,
+one corner a session, without derates (``make views-clock``).
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Flops min
+     - Flops max
+     - Flops mean
+     - SRAM clk min
+     - SRAM clk max
+     - Skew, all sinks
+   * - SS
+     - 171.9
+     - 244.8
+     - 205.6
+     - 172.9
+     - 192.2
+     - 72.9
+   * - FF
+     - 105.4
+     - 156.4
+     - 128.0
+     - 107.9
+     - 125.8
+     - 51.0
+
+The timing models assume a source latency of 0 and an ideal edge at the
+pin, and fold the insertion delay into every arc. They also give the tree
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` (171.9 and 244.8 ps
+at SS, 105.4 and 156.4 ps at FF, rising edge), and state in their
+``comment`` the mean register arrival that the port budgets count from
+(206.0 ps at SS, 128.2 ps at FF, midway between early and late with the 5%
+derates). Sign-off counts from the same mean with a BUFx2 driving the pin,
+which adds about 40 ps at SS (246.8 ps) and 18 ps at FF (145.7 ps). The
+top balances its own registers at the block's ports against that mean, not
+against the pin. A top that drives ``core_clk`` with a slow edge moves every
+arc by the extra delay of the block's root buffer.
+
+Port timing
+-----------
+
+The tables give each port group's arcs from the timing models, relative to
+the clock at the block's pin, beside the specification's budgets
+(Route computer design, section Pipeline, table Port budgets).
+Beside them stands the worst slack of the group in the same run, once from
+the two-instance top timed with the models and the handed-off SDC, and
+once from the block's netlist timed flat with its SPEF and the same SDC,
+which is how sign-off times it. Both have the SDC's BUFx2 on every input
+and 4 fF on every output. All figures are in ps (``make views-readback``).
+
+.. list-table:: Inputs
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - External
+     - Left inside
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+     - Setup slack at SS, models / flat
+     - Hold slack at FF, models / flat
+   * - ``req_*``
+     - func
+     - 360
+     - 502
+     - 176.1
+     - 92.6
+     - 67.0
+     - 86.6
+     - 117.6 / 67.7
+     - 32.9 / 9.6
+   * - ``resp_ready``
+     - func
+     - 400
+     - 462
+     - 150.3
+     - 110.9
+     - 78.1
+     - 81.5
+     - 101.8 / 56.7
+     - 38.6 / 13.7
+   * - ``fb_*``
+     - func
+     - 490
+     - 372
+     - 65.4
+     - 148.8
+     - 36.3
+     - 97.2
+     - 50.2 / 13.8
+     - 38.3 / 12.5
+   * - ``scan_en``
+     - shift
+     - 2000
+     - 7973
+     - 1386.8
+     - 92.2
+     - 905.1
+     - 72.4
+     - held / 6244.8
+     - held / 45.4
+   * - ``scan_in``
+     - shift
+     - 2000
+     - 7973
+     - -37.8
+     - 110.8
+     - -43.3
+     - 79.3
+     - 7802.4 / 7738.5
+     - 40.1 / 38.7
+
+.. list-table:: Outputs
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - External
+     - Left inside
+     - SS clock to output
+     - FF clock to output
+     - Setup slack at SS, models / flat
+     - Hold slack at SS and FF, flat
+   * - ``req_ready``
+     - func
+     - 400
+     - 462
+     - 553.9
+     - 318.2
+     - 112.8 / 114.5
+     - 190.1, 104.1
+   * - ``resp_*``
+     - func
+     - 360
+     - 502
+     - 557.7
+     - 327.8
+     - 149.5 / 150.4
+     - 77.7, 35.3
+   * - ``scan_out``
+     - shift
+     - 2000
+     - 7973
+     - 471.9
+     - 260.4
+     - 7706.2 / 7730.8
+     - 90.5, 34.3
+
+The clock to output is the largest of the group at 4 fF, and "held"
+marks ``scan_en``, which the shift SDC holds at 1 in the top (the flat run
+times shift with it free, as explained under Scan and modes). The models count
+the external delays from the mean register arrival, and the flat SDC from
+one register near it. The flat run gives sign-off's figures within 0.4 ps:
+setup 9.4 ps at SS and hold 6.5 ps at FF inside the block, and 114.5 ps of
+output setup and 77.7 ps of output hold at SS at the ports, against
+sign-off's 114.2 and 77.3 ps.
+
+The models are approximations, and the read-back measures by how much.
+Port by port, they read setup at the inputs up to 59 ps better than the
+flat netlist at SS and 27 ps better at FF, and hold up to 49 ps better at
+SS and 32 ps better at FF. Setup at the outputs agrees within 2 ps. A model
+has one clock-to-output table, the late one, so it cannot show hold at the
+outputs at all, and the table gives the flat figures for it. Part of the
+input difference is the reference, since the flat SDC takes one register's
+early or late arrival where the top takes the mean. The rest comes from the
+models' input arcs: at ``fb_dest[6]`` the SS model asks 143.1 ps of hold,
+where the netlist under the same conditions (ideal edges, derates, no
+driving cell) asks 158.3 ps. The top should therefore use the models for planning and time
+the boundary flat before it signs off (both netlists with their SPEF, read
+with ``read_spef -path`` for each instance), or else keep 60 ps of setup
+and 50 ps of hold margin at the block's inputs beyond what the models show,
+and take output hold from the table.
+
+Reset
+-----
+
+``core_rst_n`` is asynchronous and active low. It clears a two-flop
+synchronizer at once, so ``req_ready`` and ``resp_valid`` fall as soon as it
+falls and no feedback sample is taken while it is low. The release passes
+the synchronizer and two more flops, and ``req_ready`` rises within 6
+cycles after ``core_rst_n`` rises. A request accepted in the first cycle
+of ``req_ready`` is handled normally. The minimum reset is ``core_rst_n``
+low across two rising edges of ``core_clk``. Both SDCs bound the reset
+input to one period at the synchronizer's clear pins and give it no hold
+check; sign-off's recovery slack there is 255 ps at SS (``make signoff``).
+The top may share one reset between the two instances or give each its
+own, and the interface specification, section Reset, gives what a reset
+does at the ports.
+
+Scan and modes
+--------------
+
+Each instance has 8 scan chains of 598 SDFH flops, 4,784 flops in all
+(``make check-scan`` on the final database). Every flop inverts, because
+SDFH has only an inverted output, and 598 is even, so a bit leaves
+``scan_out[c]`` with the polarity it entered ``scan_in[c]``. The two
+reset synchronizer flops and the SRAMs are not on the chains. One load
+takes 598 cycles, 5.98 us at the 100 MHz shift clock. The top can join the
+chains of the two instances, ``scan_out[c]`` of one instance to
+``scan_in[c]`` of the other, for 8 chains of 1,196 flops. At FF that hop
+has 204.4 ps of clock to output against 79.3 ps of hold, so with both pins
+clocked at the same time it needs no hold buffer.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - ``core_clk``
+     - ``scan_en``
+     - Port budgets
+   * - ``func``
+     - route_computer_func.sdc
+     - 889 ps
+     - held low by case analysis
+     - as in the port tables, from the mean register arrival
+   * - ``shift``
+     - route_computer_shift.sdc
+     - 10 ns (100 MHz)
+     - held high by case analysis
+     - 2,000 ps on every port
+
+``scan_en`` must be low in functional mode. It reaches every scan flop and
+clock gate, and needs 1,386.8 ps of setup at SS before the clock at the
+pin, so it may change only between shift cycles. The models carry its arcs
+and the top holds it by mode. Both SDCs are written out from the
+constraints that sign-off read, with their budgets counted from one
+register's clock pin (``u_bank_p1.staging[24]`` in ``func``, and
+``u_reset_sync.stage1_n`` in ``shift``, where the gated flops have no clock
+in OpenSTA). They suit the block's netlist. With the models, the top drops
+``-reference_pin`` and adds the mean register arrival to each input delay
+and takes it from each output delay, as flow/readback_top.tcl does. With
+``scan_en`` held high, OpenSTA passes no edge through the clock gates and
+leaves 7,667 endpoints unclocked, so in OpenSTA the top times shift with
+``scan_en`` free, as flow/readback_flat.tcl does.
+
+Known limits
+------------
+
+These are given in full in the Route computer interface.
+
+* HyperX router IDs are ``{y, x}`` with ``x`` in the low ``k`` bits of the
+  topology register. Every 2-D HyperX of up to 512 routers has
+  power-of-two sides and fits. A fabric with other side lengths is
+  numbered with gaps (a 3 x 5 fabric uses ``k`` = 2), and one whose sides
+  need more than nine bits, such as 20 x 20, cannot be numbered.
+* A feedback sample that arrives while eight samples wait is dropped and
+  never seen. No sample is dropped while at most eight arrive in any 32
+  consecutive cycles, and the NIC sends at most one every 16 cycles.
+  Samples faster than one every three cycles hold back routes and table
+  writes for as long as the burst lasts.
+* The block holds up to three finished responses after ``resp_ready``
+  falls and keeps later routes in its pipeline, so no response is lost or
+  repeated. A receiver may wait for ``resp_valid`` before it raises
+  ``resp_ready``. ``req_ready`` falls once the pipeline and the input
+  buffer are full. The response fields other than ``resp_valid`` are
+  meaningful only while ``resp_valid`` is high.

@@ -1,0 +1,1 @@
+/^  PIN resp_ready$/,/^  END resp_ready$/d
