@@ -12,8 +12,12 @@ with full scan.
 
 The picture is the routed block after the ECO, as flow/finish.tcl writes it,
 scaled to 320 pixels wide (`convert -resize 320x -colors 64`). The six SRAMs
-form one row on the north edge, and the lane quads lie below their path
-banks.
+form one row on the north edge, P0 C0 P1 P2 C1 P3 from west to east. The
+placement is not guided, and the lane quads do not lie under their path
+banks. They overlap across the middle of the cell region, 40 to 70 um below
+the macros, and the two outer quads lie 38 and 47 um from their banks. The
+health bitmap sits in the south-west (doc/placement_quads.png and
+runs/placement_groups.rst, from `make placement-groups`).
 
 **The block is signed off.** `make signoff RECORD=--record`, run from a
 clean checkout, rebuilt every stage from the RTL to the GDS and views in 136
@@ -30,6 +34,7 @@ the row names another.
 |---|---|---|---|
 | clock `core_clk` at SS | 889 ps | setup WNS +9.4 ps, func and shift, SS, TT and FF | `make signoff` |
 | hold at SS, TT and FF | 10 ps uncertainty | hold WNS +6.5 ps (FF) | `make signoff` |
+| workload against the reference model | responses match the model | 3,003 workload responses compared, 0 mismatches (2,970 exactly determined, 33 in a free feedback window) | `make bench-workload` |
 | route rate, one update per 16 cycles | at least 0.875 | 0.8753 | bench `+test=workload` |
 | latency without back-pressure | at most 12 cycles | 12 (10 with no table cycle) | bench `+test=workload` |
 | placed cells | about 50,000 (ceiling 100,000) | 48,019 placed; 35,942 with buffers and ties aside (sign-off's count) | `make signoff` |
@@ -76,11 +81,20 @@ Open:
   width k cannot be seen at the ports after reset; the model accepts more
   outcomes than the hardware for samples that may be dropped; and the
   "met no stall" latency also counts routes slowed by one table cycle.
-- The specification does not say outright what becomes of register writes
-  still in the pipeline at reset. The bench takes them as discarded, like
-  every other request in flight.
-- The lane and tree stall registers are parallel copies of one function and
-  must stay equal; no check holds them to that beyond the bench.
+- The stall registers of the lane quads and of the middle and back of the
+  pipeline are parallel copies of one function. An assertion holds them
+  equal at every edge in `make bench-rtl`, which CI runs. Sign-off's bench
+  may not reach inside the design, so none of sign-off's runs carries the
+  assertion, and the netlists are checked through the bench's responses
+  only.
+- When the bench's transactions are replayed through the reference model
+  across a reset, a table write is taken as made once it is older than the
+  bench's settling time, because the specification gives no such bound.
+  A register write that beats reset at its first edge cannot be seen at the
+  ports, since the block reset lasts about four edges.
+- The quads are not placed under their path banks (runs/placement_groups.rst).
+  The S4 health selects carry 37 to 58 ps of wire, and a gain there would
+  need a copy of the health bitmap per half, which the frozen RTL lacks.
 
 The stages take about two hours on 8 threads, half of it in detailed
 routing and the ECO (runs/frozen_rtl_flow.rst). The block is flat, so there
@@ -97,9 +111,12 @@ Python 3. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and directed cases, `signoff run signoff/route_computer.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check, and `signoff --early` on the placed database; ends with a count of passed and failed steps |
+| `make ci` | the test command: model tests and directed cases, `signoff run signoff/route_computer.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check, `signoff --early` on the placed database, and `make ci-bench`; ends with a count of passed and failed steps |
+| `make ci-bench` | `bench-rtl`, sign-off's twelve bench runs in Verilator on the RTL with the stall copies assertion bound in and each run's transactions replayed through the reference model, and `bench-workload`, the workload alone; `bench-workload-bad`, `bench-stall-copies-bad` and `bench-reset-write-bad` must fail |
 | `make synth`, `floorplan`, `place` | the flow stages, each saving a database under build/flow/base/ |
-| `make cts`, `route`, `gds`, `views` | clock tree, routing, GDS and hand-off views |
+| `make cts`, `route`, `gds`, `views` | clock tree, routing, GDS and hand-off views (abstract, timing models at SS and FF, SPEF, netlist, `func` and `shift` SDC) |
+| `make views-readback` | reads every hand-off view back in a two-instance top: the abstract, both timing models in both modes, the netlist timed with its SPEF, and the GDS; `views-readback-bad` must fail on an abstract without one pin; `views-clock` measures the clock insertion delay on the final database |
+| `make placement-groups`, `macro-channels`, `cell-classes`, `group-paths` | where each unit is placed, where the SRAM inputs are driven from, where the placed cells come from, and the worst paths of the lane groups, on the final database; `placement-groups-bad` must fail |
 | `make own-checks` | the project's own checks (below) |
 | `make signoff` | every stage that is out of date (all of them from a clean checkout), the whole sign-off run and the own checks; `RECORD=--record` rewrites runs/signoff.csv |
 
@@ -116,7 +133,7 @@ build/ is scratch and never committed.
 | flow/ | ORFS synthesis settings and our own Tcl stages |
 | checks/ | the project's own checks |
 | signoff/ | the sign-off configuration and the locked limits |
-| doc/ | interface specification, plan, design review |
+| doc/ | interface specification, plan, design review, integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Own checks
