@@ -802,23 +802,24 @@ the frozen RTL does not have.
    * - request
      - west
      - 33
-     - top of the west edge, just below P0, next to the input register and
-       the SRAM address registers
+     - y 97.1 to 100.2 um, at the top of the cell region and 11 um below
+       P0, next to the input register and the SRAM address registers
    * - response
      - east
      - 40
-     - middle of the east edge, next to the response register
+     - y 62.4 to 66.1 um, in the middle of the cell region, next to the
+       response register
    * - feedback
      - north
      - 22
-     - above channel 2, with the queue at its mouth
+     - x 64.8 to 66.8 um, above channel 2, with the queue at its mouth
    * - clock, reset, scan
      - south
      - 19
-     - ``core_clk`` at the middle
+     - x 55.8 to 66.2 um, ``core_clk`` at x 65.8 um
 
-Pins on the west and east edges use the horizontal layers M4 and M6, and pins
-on the north and south edges use the vertical layers M5 and M7.
+The positions are those of the abstract (``make views``). Pins on the west
+and east edges are on M4 and pins on the north and south edges on M5.
 
 Power and layers
 ----------------
