@@ -502,7 +502,8 @@ define clock_tree
 	test -f $(1) || { echo "clock_tree: FAIL, no database $(1)"; exit 1; }
 	mkdir -p $(CHECKS)/clocks
 	status=0; for corner in slow fast; do \
-	  CORNER=$$corner INPUT=$(1) BREAK=$(2) $(CHECK_OPENROAD) -log $(CHECKS)/clocks/$(3)_$$corner.log \
+	  CORNER=$$corner INPUT=$(1) BREAK=$(2) SPEF=$(if $(filter $(FINAL)/route_computer.odb,$(1)),$(FINAL)/route_computer.spef) \
+	    $(CHECK_OPENROAD) -log $(CHECKS)/clocks/$(3)_$$corner.log \
 	    checks/clock_tree.tcl > /dev/null || status=1; \
 	  grep -E '^(slow|fast|clock_tree|note)|ERROR' $(CHECKS)/clocks/$(3)_$$corner.log; \
 	done; exit $$status

@@ -46,7 +46,13 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+# In-session extraction read about 75 ps less insertion delay at SS than the
+# final SPEF, which sign-off's slack agrees with, so the SPEF is read where
+# the make target passes one.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  puts "$corner: parasitics read from $::env(SPEF)"
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   puts "$corner: parasitics extracted from the routed wires"
