@@ -46,7 +46,8 @@ record Hand-off views read back).
      - ``make views``
      - SS, 0.63 V, 100 C
      - final database, its extraction, the ``func`` constraints with
-       ``scan_en`` free; SRAM arcs from the typical view with 10% derate
+       ``scan_en`` free; SRAM arcs from the typical view; the arcs carry
+       none of the constraints' derates (Port timing)
    * - Timing model
      - route_computer_fast.lib
      - ``make views``
@@ -213,12 +214,9 @@ pin, and fold the insertion delay into every arc. They also give the tree
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` (171.9 and 244.8 ps
 at SS, 105.4 and 156.4 ps at FF, rising edge), and state in their
 ``comment`` the mean register arrival that the port budgets count from
-(206.0 ps at SS, 128.2 ps at FF, midway between early and late with the 5%
-derates). Sign-off counts from the same mean with a BUFx2 driving the pin,
-which adds about 40 ps at SS (246.8 ps) and 18 ps at FF (145.7 ps). The
-top balances its own registers at the block's ports against that mean, not
-against the pin. A top that drives ``core_clk`` with a slow edge moves every
-arc by the extra delay of the block's root buffer.
+(206.0 ps at SS, 128.2 ps at FF, from an ideal edge at the pin and without
+derates). The top balances its own registers at the block's ports to that
+mean, counted from the clock's arrival at the instance's ``core_clk`` pin.
 
 Port timing
 -----------
@@ -229,8 +227,30 @@ the clock at the block's pin, beside the specification's budgets
 Beside them stands the worst slack of the group in the same run, once from
 the two-instance top timed with the models and the handed-off SDC, and
 once from the block's netlist timed flat with its SPEF and the same SDC,
-which is how sign-off times it. Both have the SDC's BUFx2 on every input
-and 4 fF on every output. All figures are in ps (``make views-readback``).
+which is how sign-off times it. Both have the SDC's BUFx2 on every input,
+``core_clk`` included, and 4 fF on every output. All figures are in ps
+(``make views-readback``).
+
+The handed-off SDC counts each budget from one register's clock pin
+(``-reference_pin``), and OpenSTA takes that register's late arrival for
+``-max`` delays and its early arrival for ``-min`` delays. With the models
+the top keeps the driving cell on ``core_clk``, moves the reference to the
+instance's clock pin and adds the mean register arrival with the derate of
+that side. For ``u_rc0`` at SS, for example::
+
+    set_input_delay  -max [expr {360 + 1.05 * 206.0}] -clock core_clk \
+        -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
+    set_input_delay  -min [expr {0.95 * 206.0}] -clock core_clk \
+        -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
+    set_output_delay -max [expr {400 - 1.05 * 206.0}] -clock core_clk \
+        -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
+    set_output_delay -min [expr {-0.95 * 206.0}] -clock core_clk \
+        -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
+
+The top also keeps the 5% cell derate on the models, which scales their
+clock-to-output arcs as the flat run scales the netlist's paths. It cannot
+reach the setup and hold arcs, which stay without derate (below).
+flow/readback_top.tcl writes the top's SDC this way.
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -253,8 +273,8 @@ and 4 fF on every output. All figures are in ps (``make views-readback``).
      - 92.6
      - 67.0
      - 86.6
-     - 117.6 / 67.7
-     - 32.9 / 9.6
+     - 101.4 / 67.7
+     - 23.6 / 9.6
    * - ``resp_ready``
      - func
      - 400
@@ -263,8 +283,8 @@ and 4 fF on every output. All figures are in ps (``make views-readback``).
      - 110.9
      - 78.1
      - 81.5
-     - 101.8 / 56.7
-     - 38.6 / 13.7
+     - 85.6 / 56.7
+     - 29.3 / 13.7
    * - ``fb_*``
      - func
      - 490
@@ -273,8 +293,8 @@ and 4 fF on every output. All figures are in ps (``make views-readback``).
      - 148.8
      - 36.3
      - 97.2
-     - 50.2 / 13.8
-     - 38.3 / 12.5
+     - 34.0 / 13.8
+     - 29.0 / 12.5
    * - ``scan_en``
      - shift
      - 2000
@@ -293,8 +313,8 @@ and 4 fF on every output. All figures are in ps (``make views-readback``).
      - 110.8
      - -43.3
      - 79.3
-     - 7802.4 / 7738.5
-     - 40.1 / 38.7
+     - 7786.2 / 7738.5
+     - 30.7 / 38.7
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -313,7 +333,7 @@ and 4 fF on every output. All figures are in ps (``make views-readback``).
      - 462
      - 553.9
      - 318.2
-     - 112.8 / 114.5
+     - 95.4 / 114.5
      - 190.1, 104.1
    * - ``resp_*``
      - func
@@ -321,7 +341,7 @@ and 4 fF on every output. All figures are in ps (``make views-readback``).
      - 502
      - 557.7
      - 327.8
-     - 149.5 / 150.4
+     - 131.9 / 150.4
      - 77.7, 35.3
    * - ``scan_out``
      - shift
@@ -329,33 +349,38 @@ and 4 fF on every output. All figures are in ps (``make views-readback``).
      - 7973
      - 471.9
      - 260.4
-     - 7706.2 / 7730.8
+     - 7692.8 / 7730.8
      - 90.5, 34.3
 
-The clock to output is the largest of the group at 4 fF, and "held"
-marks ``scan_en``, which the shift SDC holds at 1 in the top (the flat run
-times shift with it free, as explained under Scan and modes). The models count
-the external delays from the mean register arrival, and the flat SDC from
-one register near it. The flat run gives sign-off's figures within 0.4 ps:
-setup 9.4 ps at SS and hold 6.5 ps at FF inside the block, and 114.5 ps of
-output setup and 77.7 ps of output hold at SS at the ports, against
-sign-off's 114.2 and 77.3 ps.
+The clock to output is the largest of the group at 4 fF, without derate,
+and "held" marks ``scan_en``, which the shift SDC holds at 1 in the top
+(the flat run times shift with it free, as explained under Scan and
+modes). The flat run gives sign-off's figures within 0.4 ps: setup 9.4 ps
+at SS and hold 6.5 ps at FF inside the block, and 114.5 ps of output setup
+and 77.7 ps of output hold at SS at the ports, against sign-off's 114.2 and
+77.3 ps.
 
 The models are approximations, and the read-back measures by how much.
-Port by port, they read setup at the inputs up to 59 ps better than the
-flat netlist at SS and 27 ps better at FF, and hold up to 49 ps better at
-SS and 32 ps better at FF. Setup at the outputs agrees within 2 ps. A model
-has one clock-to-output table, the late one, so it cannot show hold at the
-outputs at all, and the table gives the flat figures for it. Part of the
-input difference is the reference, since the flat SDC takes one register's
-early or late arrival where the top takes the mean. The rest comes from the
-models' input arcs: at ``fb_dest[6]`` the SS model asks 143.1 ps of hold,
-where the netlist under the same conditions (ideal edges, derates, no
-driving cell) asks 158.3 ps. The top should therefore use the models for planning and time
-the boundary flat before it signs off (both netlists with their SPEF, read
-with ``read_spef -path`` for each instance), or else keep 60 ps of setup
-and 50 ps of hold margin at the block's inputs beyond what the models show,
-and take output hold from the table.
+Port by port, they read setup at the inputs up to 42 ps better than the
+flat netlist at SS and 18 ps better at FF, and hold up to 33 ps better at
+SS and 23 ps better at FF. Setup at the outputs reads up to 19 ps worse at
+SS and 9 ps worse at FF. Most of the input difference is in the models'
+setup and hold arcs, which ``write_timing_model`` writes without the 5%
+derates. At ``fb_dest[6]`` the SS model asks 143.1 ps of hold, exactly
+what the netlist asks without derates from an ideal edge, and 15.3 ps less
+than it asks with them. The arcs are also single values for an ideal clock
+edge and a sharp input, where a BUFx2 drives both in the flat run. At the
+outputs the flat run's reference register arrives 16.5 ps later than the
+derated mean, which the top uses. A model has one clock-to-output table,
+the late one, so it cannot show hold at the outputs at all, and the table
+gives the flat figures for it.
+
+The top should therefore use the models for planning and time the
+boundary flat before it signs off (both netlists with their SPEF, read
+with ``read_spef -path`` for each instance). Until then it should keep
+45 ps of setup and 35 ps of hold margin at SS, and 20 and 25 ps at FF, at
+the block's inputs beyond what the models show, and take output hold from
+the table.
 
 Reset
 -----
@@ -413,9 +438,8 @@ and the top holds it by mode. Both SDCs are written out from the
 constraints that sign-off read, with their budgets counted from one
 register's clock pin (``u_bank_p1.staging[24]`` in ``func``, and
 ``u_reset_sync.stage1_n`` in ``shift``, where the gated flops have no clock
-in OpenSTA). They suit the block's netlist. With the models, the top drops
-``-reference_pin`` and adds the mean register arrival to each input delay
-and takes it from each output delay, as flow/readback_top.tcl does. With
+in OpenSTA). They suit the block's netlist. With the models, the top
+counts them from the instance's clock pin as given under Port timing. With
 ``scan_en`` held high, OpenSTA passes no edge through the clock gates and
 leaves 7,667 endpoints unclocked, so in OpenSTA the top times shift with
 ``scan_en`` free, as flow/readback_flat.tcl does.

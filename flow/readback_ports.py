@@ -7,6 +7,9 @@ import tomllib
 out_dir, views_dir, lef_path = sys.argv[1], sys.argv[2], sys.argv[3]
 CORNERS = ("slow", "fast")
 LOAD_FF = 4.0
+# The models' arcs and mean arrival carry no on-chip variation, so the
+# margins take the sign-off derates as the flat run does.
+EARLY, LATE = 0.95, 1.05
 failures = 0
 
 
@@ -140,17 +143,17 @@ for label, mode, direction, pattern, budget_name in GROUPS:
         if direction == "input":
             setup = max(max(values) for name in names for _, values in pins[name][1]["setup_rising"])
             hold = max(max(values) for name in names for _, values in pins[name][1]["hold_rising"])
-            used = setup + arrival
-            row += [f"{setup:.1f}", f"{hold:.1f}", f"{inside - used:.1f}", f"{arrival - hold_uncertainty - hold:.1f}"]
-            verdict(used <= inside and hold + hold_uncertainty <= arrival,
+            used = setup + LATE * arrival
+            row += [f"{setup:.1f}", f"{hold:.1f}", f"{inside - used:.1f}", f"{EARLY * arrival - hold_uncertainty - hold:.1f}"]
+            verdict(used <= inside and hold + hold_uncertainty <= EARLY * arrival,
                     f"{corner} {label}: setup {setup:.1f} ps and hold {hold:.1f} ps at the pin, "
                     f"{used:.1f} ps used of {inside:.0f} from the mean arrival {arrival:.1f} ps")
         else:
             delays = [at_load(table) for name in names for table in pins[name][1]["rising_edge"]]
             late, early = max(delays), min(delays)
-            used = late - arrival
-            row += [f"{late:.1f}", f"{early:.1f}", f"{inside - used:.1f}", f"{early - arrival - hold_uncertainty:.1f}"]
-            verdict(used <= inside and early >= arrival + hold_uncertainty,
+            used = LATE * (late - arrival)
+            row += [f"{late:.1f}", f"{early:.1f}", f"{inside - used:.1f}", f"{EARLY * (early - arrival) - hold_uncertainty:.1f}"]
+            verdict(used <= inside and EARLY * (early - arrival) >= hold_uncertainty,
                     f"{corner} {label}: clock to output {early:.1f} to {late:.1f} ps at {LOAD_FF:g} fF, "
                     f"{used:.1f} ps used of {inside:.0f} from the mean arrival {arrival:.1f} ps")
     rows.append(row)

@@ -178,27 +178,42 @@ foreach instance $instances {
 }
 
 # The handed-off SDC on the top's ports. Each instance gets the block's
-# constraints on its own ports. A delay counted from the block's reference
-# register is counted from the block's clock pin instead, so the register's
-# arrival, which the model folds into its arcs, is added to an input delay
-# and taken from an output delay. That arrival counts from an ideal edge at
-# the clock pin, so the clock port keeps no driving cell. The block's own
-# derates are in the model.
+# constraints on its own ports, the BUFx2 on core_clk included. A delay
+# counted from the block's reference register is counted from the instance's
+# clock pin instead, plus the mean register arrival inside the block, which
+# the model folds into its arcs. That arrival is the mean from an ideal edge
+# without derates, so it gets the late derate where the flat run takes the
+# reference register's late arrival (-max) and the early one where it takes
+# the early arrival (-min).
 set sdc_file [open $views/route_computer_$mode.sdc]
 set sdc_text [read $sdc_file]
 close $sdc_file
 regsub -all {\\\n\s*} $sdc_text " " sdc_text
+if {![regexp -line {^set_timing_derate -early ([0-9.]+)$} $sdc_text -> early_derate] || \
+    ![regexp -line {^set_timing_derate -late ([0-9.]+)$} $sdc_text -> late_derate]} {
+  verdict 0 "no early and late set_timing_derate in route_computer_$mode.sdc"
+  finish
+}
+puts "readback $label: derates early $early_derate, late $late_derate (route_computer_$mode.sdc)"
 set top_sdc [open $out/top_${corner}_$mode.sdc w]
 set referenced 0
 set constants {}
 foreach line [split $sdc_text \n] {
   if {$line eq "" || [string match #* $line] || [string match current_design* $line]} continue
   if {[string match *fakeram_256x128* $line]} continue
-  if {[string match set_driving_cell* $line] && [string match *core_clk* $line]} continue
   if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
         $line -> command delay middle rest]} {
     set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-    set line [format "%s %.4f %s %s" $command [expr {$delay + $sign * $arrival}] $middle $rest]
+    if {[regexp {(^| )-max( |$)} $middle]} {
+      set derate $late_derate
+    } elseif {[regexp {(^| )-min( |$)} $middle]} {
+      set derate $early_derate
+    } else {
+      verdict 0 "delay with neither -min nor -max: $line"
+      continue
+    }
+    set line [format "%s %.4f %s -reference_pin \[get_pins {u_rc@INDEX@/core_clk}\] %s" \
+      $command [expr {$delay + $sign * $derate * $arrival}] $middle $rest]
     incr referenced
   }
   if {![regexp {get_ports} $line] || [regexp {\[get_ports \{core_clk\}\]} $line]} {
@@ -206,7 +221,7 @@ foreach line [split $sdc_text \n] {
     continue
   }
   foreach index {0 1} {
-    set mapped $line
+    set mapped [string map [list @INDEX@ $index] $line]
     set start 0
     while {[regexp -start $start -indices {\[get_ports \{([^\}]*)\}\]} $mapped -> range]} {
       lassign $range first last
@@ -221,10 +236,8 @@ foreach line [split $sdc_text \n] {
     }
   }
 }
-puts $top_sdc "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells route_computer_$corner/route_computer\]"
-puts $top_sdc "set_timing_derate -cell_delay -late 1.0 \[get_lib_cells route_computer_$corner/route_computer\]"
 close $top_sdc
-puts "readback $label: $referenced port delays moved from the reference register to the clock pin"
+puts "readback $label: $referenced port delays moved from the reference register to each instance's clock pin"
 if {[catch {read_sdc $out/top_${corner}_$mode.sdc} message]} {
   verdict 0 "adapted SDC does not read: $message"
   finish

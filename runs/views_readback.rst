@@ -49,15 +49,26 @@ about 40 ps under sign-off's (246.8 ps), which has a BUFx2 driving
 ``core_clk``. The RVT fast library was read twice, because its 211120 file
 is a link to the 250407 file; it is now read once, which changed no figure.
 
-One fault was found and not fixed. The input arcs of
-``write_timing_model`` are more optimistic than the netlist: at
-``fb_dest[6]`` the SS model asks 143.1 ps of hold, where the netlist under
-the same conditions (ideal edges, the derates, no driving cell) asks 158.3
-ps. We took this for the capture clock's on-chip variation, but a second
-model written with the clock derates swapped gave the same arcs to the last
-digit, so the cause is not known. That attempt was removed, and the
-difference is measured instead (below) and given to the top in the
-integration notes.
+One fault was found and not fixed, because it lies in
+``write_timing_model``. The setup and hold arcs of the models carry no
+on-chip variation. Timed without derates from an ideal edge, the netlist
+asks exactly the models' arcs, and with the sign-off derates it asks more:
+
+=================  =====  ================  ================  ==============
+pin                model  arc               netlist, no OCV   netlist, OCV
+=================  =====  ================  ================  ==============
+``fb_dest[6]``     slow   hold 143.1        143.1             158.4
+``fb_dest[6]``     slow   setup -76.2       -76.2             -61.6
+``req_dest[0]``    slow   hold 80.0         80.0              98.5
+``resp_ready``     slow   setup 150.3       150.3             166.3
+``fb_dest[6]``     fast   hold 90.3         90.3              100.4
+=================  =====  ================  ================  ==============
+
+This is why a model written with the clock derates swapped gave the same
+arcs to the last digit. The figures come from OpenSTA on the netlist and
+SPEF with ``set_input_delay 0`` on the port and no driving cell, once
+before and once after the derates of constants/func.sdc. The clock-to-output
+arcs are written the same way, but the top can derate those (below).
 
 Read-back
 ---------
@@ -67,12 +78,13 @@ Every check passes on the rebuilt views::
     readback slow func: pass: 114 model signal pins and 114 abstract signal pins; model lacks {}, abstract lacks {}
     readback slow func: pass: top links with 2 instances of route_computer
     readback slow func: pass: u_rc0 has 114 signal pins, 0 unconnected
-    readback slow func: 226 port delays moved from the reference register to the clock pin
+    readback slow func: derates early 0.9500, late 1.0500 (route_computer_func.sdc)
+    readback slow func: 226 port delays moved from the reference register to each instance's clock pin
     readback slow func: pass: check_setup: clean
-    readback slow func: top setup WNS 50.2 ps, hold WNS 72.2 ps
+    readback slow func: top setup WNS 34.0 ps, hold WNS 56.0 ps
     readback slow func: PASS
     readback flat slow func: setup WNS 9.4 ps, hold WNS 31.7 ps
-    readback fast func: top setup WNS 184.7 ps, hold WNS 32.9 ps
+    readback fast func: top setup WNS 175.3 ps, hold WNS 23.6 ps
     readback flat fast func: setup WNS 166.2 ps, hold WNS 6.5 ps
     readback gds: pass: die area 131.544 x 197.370 um from (0.000, 0.000), abstract 131.544 x 197.370 um
     readback gds: pass: 6 references to fakeram_256x128 (expected 6)
@@ -81,28 +93,74 @@ Every check passes on the rebuilt views::
     readback ports: PASS
 
 The flat run equals sign-off (setup 9.4 ps at SS, hold 6.5 ps at FF), so
-the netlist, SPEF and SDC views reproduce the signed-off timing. The models
-in the top agree with the flat netlist at the outputs' setup within 2 ps.
-At the inputs they read better than the netlist, port by port:
+the netlist, SPEF and SDC views reproduce the signed-off timing.
 
-======  ================  ====================  ===================
-corner  group             setup, models better  hold, models better
-======  ================  ====================  ===================
-SS      ``req_*``         50.6 ps               47.1 ps
-SS      ``resp_ready``    45.1 ps               43.5 ps
-SS      ``fb_*``          58.6 ps               49.0 ps
-FF      ``req_*``         27.3 ps               26.4 ps
-FF      ``resp_ready``    25.8 ps               24.9 ps
-FF      ``fb_*``          26.6 ps               31.8 ps
-======  ================  ====================  ===================
+The first read-back had the models read 45 to 59 ps better than the
+netlist at the inputs at SS. Most of that was the top's SDC. The flat SDC
+counts each budget from the reference register ``u_bank_p1.staging[24]``,
+and OpenSTA takes that register's late arrival for a ``-max`` delay and its
+early arrival for a ``-min`` delay, each with the BUFx2 on ``core_clk`` and
+the 5% derate (269.2 and 224.3 ps at SS). The top dropped the BUFx2 and
+added the plain mean, 206.0 ps, to both. At ``fb_dest[6]`` at SS the two
+runs compare as follows (ps, ``report_checks -format full_clock_expanded``):
 
-Part of this is the reference. The flat SDC counts the external delays from
-one register's arrival on the early or late side that each check takes
-(224.3 ps early for the hold at ``fb_dest[6]`` at SS, with the BUFx2 on the
-clock), where the top counts them from the mean. The rest is the input
-arcs' optimism above. A model has one clock-to-output table, the late one, so output
-hold cannot be read from it at all. The integration notes give the top the
-flat figures and these differences as margins.
+========================================  =======  =============  =============
+term                                      flat     top, before    top, after
+========================================  =======  =============  =============
+clock at the block's ``core_clk``, late   36.4     0.0            62.0
+clock at the block's ``core_clk``, early  29.4     0.0            56.1
+budget reference, setup (late)            269.2    206.0          278.3
+budget reference, hold (early)            224.3    206.0          251.8
+input delay applied, setup / hold         490 / 0  696.0 / 206.0  706.3 / 195.7
+hold requirement at the block's pin       209.9    143.1          205.1
+setup slack                               174.0    216.4          200.2
+hold slack                                31.7     72.2           56.0
+========================================  =======  =============  =============
+
+The top now keeps the BUFx2 on ``core_clk``, counts each delay from
+``u_rc0/core_clk`` or ``u_rc1/core_clk`` with ``-reference_pin``, and adds
+the mean arrival times 1.05 to a ``-max`` delay and times 0.95 to a
+``-min`` delay. It also leaves the models under the 5% cell derate, which
+scales their clock-to-output arcs as the flat run scales the netlist. Its
+clock port drives both instances, 22.5 fF against the flat run's 11.3 fF, so
+the edge at the pin is later (62.0 against 36.4 ps), but that arrival now
+appears on both sides of every check. At ``fb_dest[6]`` the hold reference
+from the pin, 195.7 ps, is within 0.8 ps of the flat run's (194.9 ps),
+and what remains is the hold arc itself: 30.4 ps, of which the missing
+derate is 15.3 ps. The rest comes from the arcs being single values for an
+ideal clock edge and a sharp input, where the flat run has the BUFx2 edges
+(74 ps of slew at the clock pin), less 8.0 ps of the data port's BUFx2
+driving the block's own port wire. We did not separate these two further.
+
+The differences left, model slack less flat slack, worst port of each
+group, before and after:
+
+======  ==================  ===============  ===============  ===============  ===============
+corner  group               setup, before    setup, after     hold, before     hold, after
+======  ==================  ===============  ===============  ===============  ===============
+SS      ``req_*`` inputs    50.6             34.3             47.1             30.9
+SS      ``resp_ready``      45.1             28.9             43.5             27.3
+SS      ``fb_*``            58.6             42.4             49.0             32.8
+SS      ``req_ready``       -1.7             -19.1            not comparable   not comparable
+SS      ``resp_*`` outputs  -0.9             -18.5            not comparable   not comparable
+FF      ``req_*`` inputs    27.3             18.0             26.4             17.1
+FF      ``resp_ready``      25.8             16.4             24.9             15.6
+FF      ``fb_*``            26.6             17.2             31.8             22.5
+FF      ``req_ready``       0.8              -8.8             not comparable   not comparable
+FF      ``resp_*`` outputs  1.3              -8.7             not comparable   not comparable
+======  ==================  ===============  ===============  ===============  ===============
+
+At the inputs the models still read better, by the missing derate on their
+arcs (15 to 20 ps at SS and about 10 ps at FF, from the table above) and
+the ideal clock edge. At the outputs they now read worse. The derated
+clock-to-output arc at ``req_ready`` is 582.9 ps against 585.6 ps in the
+netlist from the pin, so the arc agrees within 2.7 ps, but the flat run's
+reference register arrives 232.8 ps after the pin on its late side, 16.5
+ps later than the derated mean. The earlier agreement within 2 ps was this
+offset cancelling the missing derate of the arc. A model has one
+clock-to-output table, the late one, so output hold cannot be read from it
+at all. The integration notes give the top the flat figures and these
+differences as margins.
 
 Shift mode needed one change in the flat run. With ``scan_en`` held at 1,
 OpenSTA passes no edge through the clock gates, and the first flat shift
@@ -127,7 +185,7 @@ Seen failing
     readback ports: FAIL: slow model has 114 signal pins; lacks [], extra ['resp_ready']
     readback ports: FAIL: slow resp_ready: 0 top ports against 1 flat ports
     readback ports: 5 failed
-    make: *** [Makefile:369: views-readback-bad] Error 1
+    make: *** [Makefile:359: views-readback-bad] Error 1
 
 Note that ``link_design`` linked the top without a word, although its
 netlist connects ``resp_ready`` on both instances. The connection was
