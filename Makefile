@@ -374,7 +374,7 @@ views-clock:
 # Every stage that is out of date (all of them from a clean checkout),
 # sign-off, then the project's own checks (make targets named in
 # OWN_CHECKS). RECORD=--record writes the figures to runs/signoff.csv.
-OWN_CHECKS ?= check-floorplan own-checks
+OWN_CHECKS ?= check-floorplan own-checks views-readback
 RECORD ?=
 .PHONY: signoff
 signoff:
