@@ -7,8 +7,10 @@ and the same GDS, abstract, timing models, parasitics, netlist and SDC serve
 both. These notes give what the top needs to place, power, clock and time
 them. The figures come from the final database in the working build, whose
 DEF and netlist are byte for byte those of the ``make signoff`` run in the
-run record Sign-off from a clean checkout, and from the views that
-``make views`` writes from it. Each figure names the target that made it.
+run record Sign-off from a clean checkout and of release 1.0 (run record
+Release 1.0), and from the views that ``make views`` writes from it. The
+release build's netlist, abstract, timing models and SDC are the same
+files, the models' dates aside. Each figure names the target that made it.
 The SRAMs' views are typical only, so every figure that rests on an SRAM
 (its power, its clock pin, the paths through it) is an estimate.
 

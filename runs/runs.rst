@@ -35,4 +35,5 @@ frozen_rtl_flow                       detailed route, extracted  -2.1      -2.7 
 frozen_rtl_flow                       ECO and hold touch-up      9.4       0.0       6.5          0         0            24,985 um2 core, 59.67% used
 signoff_make_clean                    sign-off, clean checkout   9.4       0.0       6.5          0         0            24,985 um2 core, 59.67% used
 signoff_closure                       sign-off, outline goal     9.4       0.0       6.5          0         0            24,985 um2 core, 59.67% used
+release_1_0                           release, clean checkout    9.4       0.0       6.5          0         0            24,985 um2 core, 59.67% used
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================

@@ -19,34 +19,35 @@ the macros, and the two outer quads lie 38 and 47 um from their banks. The
 health bitmap sits in the south-west (doc/placement_quads.png and
 runs/placement_groups.rst, from `make placement-groups`).
 
-**The block is signed off.** `make signoff RECORD=--record`, run from a
-clean checkout, rebuilt every stage from the RTL to the GDS and views in 136
-minutes on 8 threads and ended with `SIGNOFF PASS route_computer: 28
-passed`, and the project's own checks passed after it. With its
-runs/signoff.csv committed, a second sign-off run on that build gave
-`SIGNOFF PASS route_computer: 29 passed`, the record check included
-(runs/signoff_make_clean.rst). The figures below come from those runs unless
-the row names another.
+**Release 1.0 is commit 8635b6d.** In a fresh clone of that commit with an
+empty build folder, `make signoff RECORD=--record` rebuilt every stage from
+the RTL to the GDS and views in 113 minutes on 8 threads. It ended with
+`SIGNOFF PASS route_computer: 28 passed`, and the floorplan check, the own
+checks and the views read-back passed after it. `signoff run
+signoff/route_computer.toml --release` then gave `SIGNOFF PASS
+route_computer: 29 passed` on that build (runs/release_1_0.rst). Every
+figure below comes from that release run and that build. The workload
+replay row is from `make ci-bench`, run in the same clone.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured (release 1.0) | check |
 |---|---|---|---|
-| clock `core_clk` at SS | 889 ps | setup WNS +9.4 ps, func and shift, SS, TT and FF | `make signoff` |
-| hold at SS, TT and FF | 10 ps uncertainty | hold WNS +6.5 ps (FF) | `make signoff` |
-| workload against the reference model | responses match the model | 3,003 workload responses compared, 0 mismatches (2,970 exactly determined, 33 in a free feedback window) | `make bench-workload` |
-| route rate, one update per 16 cycles | at least 0.875 | 0.8753 | bench `+test=workload` |
-| latency without back-pressure | at most 12 cycles | 12 (10 with no table cycle) | bench `+test=workload` |
-| placed cells | about 50,000 (ceiling 100,000) | 48,019 placed; 35,942 with buffers and ties aside (sign-off's count) | `make signoff` |
-| starting utilization | 56% | 56.05%; 59.67% after the tree, repair and ECO | `make signoff` |
-| outline, frozen | 1.5:1 | die 131.544 x 197.370 um, core 129.060 x 193.590 um | `make signoff` |
+| clock `core_clk` at SS | 889 ps | setup WNS +9.4 ps, func and shift, SS, TT and FF | sign-off `slack` |
+| hold at SS, TT and FF | 10 ps uncertainty | hold WNS +6.5 ps (FF) | sign-off `slack` |
+| sustained workload | matches the reference model | 3,003 responses compared, 0 mismatches (2,970 exactly determined, 33 in a free feedback window) | `make bench-workload` |
+| route rate, one update per 16 cycles | at least 0.875 | 0.8753 | sign-off `goals`, bench `+test=workload` |
+| latency without back-pressure | at most 12 cycles | 12 (10 with no table cycle) | sign-off `goals`, bench `+test=workload` |
+| placed cells | about 50,000 (ceiling 100,000) | 48,019 placed; 35,942 with buffers and ties aside (sign-off's count) | `make check-vt`, sign-off `size` |
+| starting utilization | 56% | 56.05%; 59.67% after the tree, repair and ECO | flow logs |
+| outline, frozen | die area 25,962 to 25,963 um2 | die 131.544 x 197.370 um (25,963 um2), core 129.060 x 193.590 um | sign-off `goals` |
 | SLVT share | at most 28% of cells | 5.7% of 48,019 cells | `make check-vt` |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no wire on M8 or M9 | `make signoff` |
-| clock-pin slew at TT | sign-off's 60 ps | 45.8 ps | `make signoff` |
-| static IR drop | 2% per rail, 3 mW per SRAM | 1.04% on VDD and 1.10% on VSS (7.7 mV), 65.2 mW on the workload | `make signoff` |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
+| clock-pin slew at TT | sign-off's 60 ps | 45.8 ps | sign-off `clocks` |
+| static IR drop | 2% per rail, 3 mW per SRAM | 1.04% on VDD and 1.10% on VSS (7.7 mV), 65.2 mW on the workload | sign-off `ir`, `power` |
 | scan | full scan, 8 chains | 8 chains of 598 flops, shift passes | `make check-scan` |
-| mutants | sign-off's bars | 30 of 30 and 20 of 20 caught | `make signoff` |
-| coverage | 90% of lines and branches | 100% and 100% | `make signoff` |
+| mutants | sign-off's bars | 30 of 30 and 20 of 20 caught | sign-off `mutants` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 
 ## Status
 
@@ -64,11 +65,16 @@ Closed:
   tree, global and detailed routing, the ECO on the extracted database,
   fill, GDS and hand-off views (flow/, runs/).
 - Every sign-off check, in the `func` and `shift` modes at SS, TT and FF
-  with extracted parasitics, and the figures in runs/signoff.csv. The
-  pending list (signoff/pending) is empty.
+  with extracted parasitics, at the release bars, and the figures in
+  runs/signoff.csv. The pending list (signoff/pending) is empty.
+- The hand-off: abstract, timing models at SS and FF, SPEF, netlist and
+  the `func` and `shift` SDC, read back in a two-instance top by `make
+  views-readback`, and the integration notes (doc/integration.rst).
+- The sustained workload replayed through the reference model, in CI.
 - CI (`make ci`): model tests, the lock, design, bench, mutants and
   coverage checks, the flow through placement with the floorplan and scan
-  check, and the early sign-off of the placed database.
+  check, the early sign-off of the placed database, and the bench runs on
+  the RTL with the stall copies assertion and the replay.
 
 Open:
 - The timing margins are thin: setup +9.4 ps on the S4 health lookup and
@@ -92,6 +98,12 @@ Open:
   bench's settling time, because the specification gives no such bound.
   A register write that beats reset at its first edge cannot be seen at the
   ports, since the block reset lasts about four edges.
+- The timing models' setup and hold arcs carry none of the on-chip
+  variation derates, because write_timing_model leaves them out. At SS they
+  read up to 42 ps of setup and 33 ps of hold better than the netlist timed
+  flat at the inputs (18 and 23 ps at FF). The NIC top should time the
+  block's boundary flat for its sign-off (doc/integration.rst, section Port
+  timing). The abstract was not tried in a placed and routed top.
 - The quads are not placed under their path banks (runs/placement_groups.rst).
   The S4 health selects carry 37 to 58 ps of wire, and a gain there would
   need a copy of the health bitmap per half, which the frozen RTL lacks.
@@ -142,14 +154,14 @@ build/ is scratch and never committed.
 measure. Each reads the newest database (final, then clock tree, then
 placement), and each has a `-bad` target that runs it on a broken input from
 tests/cases and must fail. The results below are from the final database of
-the `make signoff` run (runs/signoff_make_clean.rst).
+the release 1.0 build (runs/release_1_0.rst).
 
 | target | checks | last result |
 |---|---|---|
 | `check-scan` | scan shift in Icarus through all 8 chains of the stitched netlist, with each chain's traced length and inversion, against the stitch record | pass, 8 chains of 598 flops, 256 bits each, none wrong |
 | `check-xprop` | four-state RTL run in Icarus from an unknown start with a reset of two edges: `req_ready`, `resp_valid` and `scan_out` known in every cycle from reset on, and written routes answered with known fields | pass, 223 cycles, 21 routes, 17 responses |
 | `check-vt` | SLVT share of the placed logic cells, at most 28% | pass, SLVT 5.7%, LVT 82.1%, RVT 12.1% of 48,019 cells |
-| `check-clocks` | a buffered tree to every flop and SRAM clock pin; skew at most 88.9 ps (a tenth of the period) and SRAM clock pins within 44.5 ps of the flop mean, at SS and FF | pass, skew 61.7 ps at SS and 42.4 ps at FF, SRAM pins within 30.6 ps and 19.6 ps |
+| `check-clocks` | a buffered tree to every flop and SRAM clock pin; skew at most 88.9 ps (a tenth of the period) and SRAM clock pins within 44.5 ps of the flop mean, at SS and FF | pass, skew 64.9 ps at SS and 44.3 ps at FF, SRAM pins within 33.2 ps and 20.0 ps, with the final SPEF |
 
 The skew and SRAM-offset limits are the project's own, since the
 specification gives none. Utilization, outline, pin sides, macro order and
@@ -158,10 +170,12 @@ which CI runs on every placement and `make signoff` runs on the final flow.
 
 ## Where the figures come from
 
-The sign-off figures are from `make signoff RECORD=--record` on a clean
-checkout whose RTL and flow are those of commit 0841f06 (the pending list of
-df27db6), recorded in runs/signoff.csv at 17c1ec4 and described in
-runs/signoff_make_clean.rst. The same flow, run stage by stage in the
-working build folder, gave the same database and figures
-(runs/frozen_rtl_flow.rst). The bench figures are the same in CI. The
-placement figures of earlier runs are in runs/runs.rst.
+The figures are those of release 1.0, commit 8635b6d, from `make signoff
+RECORD=--record` and `signoff run signoff/route_computer.toml --release` in
+a fresh clone with an empty build folder (runs/release_1_0.rst). The
+figures equal those recorded in runs/signoff.csv at 17c1ec4, so the file
+did not change. The flow has been deterministic since the RTL freeze. The
+same database came from the first clean-checkout run
+(runs/signoff_make_clean.rst) and from the stage-by-stage run in the
+working build (runs/frozen_rtl_flow.rst). The placement figures of earlier
+runs are in runs/runs.rst.
