@@ -831,7 +831,7 @@ module route_computer_tb;
     endtask
 
     //---------------------------------------------------------------------------
-    // Test helpers (they run at the falling edge)
+    // Stimulus tasks (they run at the falling edge)
 
     task automatic tick(int count);
       repeat (count) @(negedge core_clk);
