@@ -416,6 +416,24 @@ group-paths:
 	INPUT=$(REVIEW_DB) SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc $(REVIEW_OPENROAD) \
 	  -log $(REVIEW)/group_paths.log flow/group_paths.tcl
 
+# Seen failing: an SRAM address pin without a driver, a placed cell of no
+# class, and a path group that names no pin
+.PHONY: macro-channels-bad cell-classes-bad group-paths-bad
+macro-channels-bad:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) BREAK=tests/cases/macro_channels_undriven_address.tcl $(REVIEW_OPENROAD) \
+	  -log $(REVIEW)/macro_channels_bad.log flow/macro_channels.tcl
+
+cell-classes-bad:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) SYNTH_NETLIST=$(NETLIST) BREAK=tests/cases/cell_classes_stray_buffer.tcl $(REVIEW_OPENROAD) \
+	  -log $(REVIEW)/cell_classes_bad.log flow/cell_classes.tcl
+
+group-paths-bad:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc BREAK=tests/cases/group_paths_lane16.tcl \
+	  $(REVIEW_OPENROAD) -log $(REVIEW)/group_paths_bad.log flow/group_paths.tcl
+
 # Own checks: scan shift, four-state reset, Vt mix and clock tree. Each reads
 # the newest database that exists and never builds one. The -bad targets run
 # a check on a broken input from tests/cases and must fail.

@@ -3,6 +3,11 @@
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 
+if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
+  puts "note: $::env(BREAK) applied to the database"
+  source $::env(BREAK)
+}
+
 # Instance names and masters of the synthesized netlist
 set synthesized [dict create]
 set file [open $::env(SYNTH_NETLIST)]

@@ -27,6 +27,11 @@ lappend path_groups "SRAM address, enables" \
   [list -to [get_pins -quiet {u_bank_*.u_ram.u_ram/addr_in* u_bank_*.u_ram.u_ram/ce_in u_bank_*.u_ram.u_ram/we_in}]]
 lappend path_groups "SRAM write data" [list -to [get_pins -quiet {u_bank_*.u_ram.u_ram/wd_in*}]]
 
+if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
+  puts "note: $::env(BREAK) applied to the group list"
+  source $::env(BREAK)
+}
+
 proc location {pin} {
   set db_pin [sta::sta_to_db_pin $pin]
   set box [$db_pin getBBox]

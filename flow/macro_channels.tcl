@@ -5,6 +5,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set failed 0
 
+if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
+  puts "note: $::env(BREAK) applied to the database"
+  source $::env(BREAK)
+}
+
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }

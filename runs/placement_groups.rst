@@ -16,8 +16,14 @@ target                    script                          result
                           tests/cases/                    matches no instance``, exit 1
                           placement_groups_lane16.tcl
 ``macro-channels``        flow/macro_channels.tcl         pass, all 828 SRAM inputs traced
+``macro-channels-bad``    the same, with P0's             fails as it must: ``FAIL: P0/addr_in[0]
+                          ``addr_in[0]`` disconnected     has no driver``
 ``cell-classes``          flow/cell_classes.tcl           pass, every placed cell classed
+``cell-classes-bad``      the same, with a placed         fails as it must: ``FAIL: 1 cells of no
+                          ``stray_buffer`` added          class: stray_buffer``
 ``group-paths``           flow/group_paths.tcl            pass, SS, func.sdc, final SPEF
+``group-paths-bad``       the same, with a group for      fails as it must: ``FAIL: S4 health,
+                          lane 16                         lane 16 names no pin or cell``
 ========================  ==============================  =========================================
 
 Synthesis is flat, so only registers, clock gates and a few named cells keep

@@ -128,7 +128,7 @@ Python 3. Nothing else is fetched.
 | `make synth`, `floorplan`, `place` | the flow stages, each saving a database under build/flow/base/ |
 | `make cts`, `route`, `gds`, `views` | clock tree, routing, GDS and hand-off views (abstract, timing models at SS and FF, SPEF, netlist, `func` and `shift` SDC) |
 | `make views-readback` | reads every hand-off view back in a two-instance top: the abstract, both timing models in both modes, the netlist timed with its SPEF, and the GDS; `views-readback-bad` must fail on an abstract without one pin; `views-clock` measures the clock insertion delay on the final database |
-| `make placement-groups`, `macro-channels`, `cell-classes`, `group-paths` | where each unit is placed, where the SRAM inputs are driven from, where the placed cells come from, and the worst paths of the lane groups, on the final database; `placement-groups-bad` must fail |
+| `make placement-groups`, `macro-channels`, `cell-classes`, `group-paths` | where each unit is placed, where the SRAM inputs are driven from, where the placed cells come from, and the worst paths of the lane groups, on the final database; each has a `-bad` target that must fail |
 | `make own-checks` | the project's own checks (below) |
 | `make signoff` | every stage that is out of date (all of them from a clean checkout), the whole sign-off run, the floorplan check, the own checks and the views read-back; `RECORD=--record` rewrites runs/signoff.csv |
 
