@@ -322,7 +322,7 @@ VIEW_MODES := func shift
 views: $(VIEWS)/route_computer.lef $(VIEWS)/route_computer_slow.lib $(VIEWS)/route_computer_fast.lib \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/route_computer_$(mode).sdc) $(FINAL)/route_computer.gds
 
-$(VIEWS)/route_computer_%.lib: $(FINAL)/route_computer.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
+$(VIEWS)/no_margin/route_computer_%.lib: $(FINAL)/route_computer.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
 	mkdir -p $(VIEWS)
 	VIEW=$* INPUT=$< VIEWS=$(VIEWS) SDC=constraints/func.sdc \
 	$(OPENROAD) -log $(VIEWS)/$*.log flow/views.tcl
@@ -332,10 +332,36 @@ $(VIEWS)/route_computer.lef: $(FINAL)/route_computer.odb flow/views.tcl
 	VIEW=abstract INPUT=$< VIEWS=$(VIEWS) NETLIST=$(FINAL)/route_computer.v \
 	$(OPENROAD) -log $(VIEWS)/abstract.log flow/views.tcl
 
-$(VIEWS)/route_computer_%.sdc: $(FINAL)/route_computer.odb $(VIEWS)/route_computer_slow.lib flow/views.tcl \
+$(VIEWS)/route_computer_%.sdc: $(FINAL)/route_computer.odb $(VIEWS)/no_margin/route_computer_slow.lib flow/views.tcl \
 		flow/settings.tcl constraints/%.sdc
 	VIEW=sdc MODE=$* INPUT=$< VIEWS=$(VIEWS) SPEF=$(VIEWS)/route_computer_slow.spef SDC=constraints/$*.sdc \
 	$(OPENROAD) -log $(VIEWS)/sdc_$*.log flow/views.tcl
+
+# The two-instance top timed with each model, and the netlist timed flat
+# with its SPEF, in each corner and mode: $(1) output folder, $(2) abstract,
+# $(3) top, $(4) folder of the models
+READBACK_OPENROAD := openroad -exit -no_init -threads 4
+port_timing = for corner in slow fast; do for mode in $(VIEW_MODES); do \
+	  CORNER=$$corner MODE=$$mode LEF=$(2) VIEWS=$(VIEWS) MODELS=$(4) TOP=$(3) OUT=$(1) \
+	    $(READBACK_OPENROAD) -log $(1)/top_$${corner}_$$mode.log flow/readback_top.tcl > /dev/null || status=1; \
+	  grep -E '^readback' $(1)/top_$${corner}_$$mode.log || status=1; \
+	  CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) OUT=$(1) sta -no_init -no_splash -threads 4 -exit flow/readback_flat.tcl \
+	    > $(1)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^readback|^Error' $(1)/flat_$${corner}_$$mode.log || status=1; \
+	done; done
+
+# The models as write_timing_model gives them read better than the flat
+# netlist, since it leaves out the derates. Each port's arcs get the
+# difference from the read-back timing of those models as a margin.
+MODEL_INPUTS := $(VIEWS)/no_margin/route_computer_slow.lib $(VIEWS)/no_margin/route_computer_fast.lib \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/route_computer_$(mode).sdc) $(VIEWS)/route_computer.lef
+$(VIEWS)/route_computer_slow.lib $(VIEWS)/route_computer_fast.lib &: $(MODEL_INPUTS) flow/model_margins.py \
+		flow/readback_top.tcl flow/readback_flat.tcl tests/cases/nic_top.v
+	mkdir -p $(VIEWS)/margins
+	status=0; \
+	$(call port_timing,$(VIEWS)/margins,$(VIEWS)/route_computer.lef,tests/cases/nic_top.v,$(VIEWS)/no_margin); \
+	test $$status = 0
+	python3 flow/model_margins.py --timing $(VIEWS)/margins $(VIEWS)/no_margin $(VIEWS)
 
 # Read-back of the views as the NIC top reads them: two instances linked
 # from the abstract and timed with each model in each mode, the netlist
@@ -343,39 +369,38 @@ $(VIEWS)/route_computer_%.sdc: $(FINAL)/route_computer.odb $(VIEWS)/route_comput
 # abstract. The -bad target reads an abstract without one pin and must
 # fail.
 READBACK := build/integration/readback
-READBACK_OPENROAD := openroad -exit -no_init -threads 4
-.PHONY: views-readback views-readback-bad
+.PHONY: views-readback views-readback-bad views-readback-optimistic-bad
 define readback
 	mkdir -p $(1)
-	for view in $(2) $(VIEWS)/route_computer_slow.lib $(VIEWS)/route_computer_fast.lib \
+	for view in $(2) $(4)/route_computer_slow.lib $(4)/route_computer_fast.lib \
 	    $(foreach mode,$(VIEW_MODES),$(VIEWS)/route_computer_$(mode).sdc) $(VIEWS)/route_computer.v \
 	    $(VIEWS)/route_computer_slow.spef $(VIEWS)/route_computer_fast.spef $(FINAL)/route_computer.gds; do \
 	  test -s $$view || { echo "readback: FAIL, no view $$view"; exit 1; }; \
 	done
 	status=0; \
-	for corner in slow fast; do for mode in $(VIEW_MODES); do \
-	  CORNER=$$corner MODE=$$mode LEF=$(2) VIEWS=$(VIEWS) TOP=$(3) OUT=$(1) \
-	    $(READBACK_OPENROAD) -log $(1)/top_$${corner}_$$mode.log flow/readback_top.tcl > /dev/null || status=1; \
-	  grep -E '^readback' $(1)/top_$${corner}_$$mode.log || status=1; \
-	  CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) OUT=$(1) sta -no_init -no_splash -threads 4 -exit flow/readback_flat.tcl \
-	    > $(1)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
-	  grep -E '^readback|^Error' $(1)/flat_$${corner}_$$mode.log || status=1; \
-	done; done; \
+	$(call port_timing,$(1),$(2),$(3),$(4)); \
 	$(PYTHON_EXE) flow/readback_gds.py $(FINAL)/route_computer.gds $(2) > $(1)/gds.log || status=1; \
 	cat $(1)/gds.log; \
-	python3 flow/readback_ports.py $(1) $(VIEWS) $(2) > $(1)/ports.log || status=1; \
+	python3 flow/readback_ports.py $(1) $(VIEWS) $(2) $(4) > $(1)/ports.log || status=1; \
 	cat $(1)/ports.log; \
 	exit $$status
 endef
 
 views-readback:
-	$(call readback,$(READBACK),$(VIEWS)/route_computer.lef,tests/cases/nic_top.v)
+	$(call readback,$(READBACK),$(VIEWS)/route_computer.lef,tests/cases/nic_top.v,$(VIEWS))
 
 views-readback-bad:
 	mkdir -p $(READBACK)_bad
 	sed -f tests/cases/readback_drop_pin.sed $(VIEWS)/route_computer.lef > $(READBACK)_bad/route_computer.lef
 	! cmp -s $(VIEWS)/route_computer.lef $(READBACK)_bad/route_computer.lef
-	$(call readback,$(READBACK)_bad,$(READBACK)_bad/route_computer.lef,tests/cases/nic_top.v)
+	$(call readback,$(READBACK)_bad,$(READBACK)_bad/route_computer.lef,tests/cases/nic_top.v,$(VIEWS))
+
+# The models rebuilt with the empty margin table of the case, as
+# write_timing_model leaves them, must fail the comparison with flat timing.
+views-readback-optimistic-bad:
+	mkdir -p $(READBACK)_optimistic
+	python3 flow/model_margins.py --margins tests/cases/model_margins_none.tsv $(VIEWS)/no_margin $(READBACK)_optimistic
+	$(call readback,$(READBACK)_optimistic,$(VIEWS)/route_computer.lef,tests/cases/nic_top.v,$(READBACK)_optimistic)
 
 # Clock insertion delay at the flops and SRAM clock pins, on the final
 # database with its SPEF, one corner a session

@@ -51,8 +51,8 @@ record Hand-off views read back).
      - ``make views``
      - SS, 0.63 V, 100 C
      - final database, its extraction, the ``func`` constraints with
-       ``scan_en`` free; SRAM arcs from the typical view; the arcs carry
-       none of the constraints' derates (Port timing)
+       ``scan_en`` free; SRAM arcs from the typical view; a margin on each
+       port's arcs from flat timing (Port timing)
    * - Timing model
      - route_computer_fast.lib
      - ``make views``
@@ -253,9 +253,23 @@ that side. For ``u_rc0`` at SS, for example::
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
 
 The top also keeps the 5% cell derate on the models, which scales their
-clock-to-output arcs as the flat run scales the netlist's paths. It cannot
-reach the setup and hold arcs, which stay without derate (below).
-flow/readback_top.tcl writes the top's SDC this way.
+clock-to-output arcs as the flat run scales the netlist's paths.
+flow/readback_top.tcl writes the top's SDC this way, and in ``shift`` it
+leaves ``scan_en`` free, as the flat run does (Scan and modes).
+
+``write_timing_model`` sets the SDC's derates aside while it times the
+arcs, and it times them from an ideal clock edge. The models that it
+writes read up to 45 ps of setup and 28 ps of hold better than the flat
+netlist at the inputs at SS, and up to 131 ps of hold better at the
+outputs, whose single arc is the latest path. ``make views`` therefore
+times the two-instance top with those models and the netlist flat, in both
+modes and corners, and flow/model_margins.py adds to each port's arcs how
+much better the model read there, the worst of the two modes. An output
+that read better for hold gets a second, earlier clock-to-output arc
+(``sdf_cond : "early"``), which OpenSTA uses for hold only. The margins
+are listed in build/flow/views/model_margins.tsv. ``make views-readback``
+fails wherever a model reads more than 1 ps better than the flat netlist,
+at any port, in either mode or corner.
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -274,52 +288,52 @@ flow/readback_top.tcl writes the top's SDC this way.
      - func
      - 360
      - 502
-     - 173.6
-     - 74.4
-     - 59.9
-     - 66.9
-     - 112.0 / 81.1
-     - 37.2 / 24.3
+     - 204.5
+     - 96.0
+     - 80.6
+     - 79.8
+     - 81.1 / 81.1
+     - 24.3 / 24.3
    * - ``resp_ready``
      - func
      - 400
      - 462
-     - 186.4
-     - 82.8
-     - 91.5
-     - 60.7
-     - 59.0 / 23.5
-     - 43.3 / 29.6
+     - 221.9
+     - 106.8
+     - 114.6
+     - 74.4
+     - 23.5 / 23.5
+     - 29.6 / 29.6
    * - ``fb_*``
      - func
      - 490
      - 372
-     - 73.2
-     - 108.6
-     - 40.7
-     - 72.5
-     - 41.2 / 21.0
-     - 44.5 / 31.9
+     - 93.4
+     - 120.0
+     - 53.3
+     - 84.0
+     - 21.0 / 21.0
+     - 31.9 / 31.9
    * - ``scan_en``
      - shift
      - 2000
      - 7973
-     - 1474.4
-     - 77.1
-     - 939.9
-     - 64.4
-     - held / 6188.9
-     - held / 34.6
+     - 1567.7
+     - 96.3
+     - 1005.8
+     - 69.5
+     - 6188.9 / 6188.9
+     - 34.6 / 34.6
    * - ``scan_in``
      - shift
      - 2000
      - 7973
-     - -4.2
-     - 99.9
-     - -32.4
-     - 75.0
-     - 7761.1 / 7739.2
-     - 29.1 / 25.2
+     - 22.8
+     - 120.7
+     - -13.5
+     - 86.4
+     - 7734.1 / 7739.2
+     - 17.7 / 25.2
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -328,65 +342,118 @@ flow/readback_top.tcl writes the top's SDC this way.
      - Mode
      - External
      - Left inside
-     - SS clock to output
-     - FF clock to output
+     - SS clock to output, late / early
+     - FF clock to output, late / early
      - Setup slack at SS, models / flat
-     - Hold slack at SS and FF, flat
+     - Hold slack at FF, models / flat
    * - ``req_ready``
      - func
      - 400
      - 462
-     - 629.7
-     - 329.8
+     - 629.7 / 442.1
+     - 329.8 / 242.7
      - 6.4 / 26.7
-     - 226.1, 112.7
+     - 105.2 / 112.7
    * - ``resp_*``
      - func
      - 360
      - 502
-     - 600.4
-     - 328.2
+     - 600.4 / 298.3
+     - 328.2 / 165.7
      - 77.8 / 97.1
-     - 89.2, 39.5
+     - 31.9 / 39.5
    * - ``scan_out``
      - shift
      - 2000
      - 7973
-     - 471.7
-     - 254.8
+     - 471.7 / 349.0
+     - 254.8 / 191.9
      - 7684.1 / 7698.6
-     - 135.1, 56.9
+     - 56.9 / 56.9
 
-The clock to output is the largest of the group at 4 fF, without derate,
-and "held" marks ``scan_en``, which the shift SDC holds at 1 in the top
-(the flat run times shift with it free, as explained under Scan and
-modes). The flat run gives sign-off's figures within 0.1 ps: setup 1.8 ps
-at SS and hold 12.1 ps at FF inside the block, and 26.7 ps of output setup
-and 89.2 ps of output hold at SS at the ports, against sign-off's 26.7 and
-89.1 ps.
+The clock to output is taken at 4 fF without derate, the late figure the
+largest of the group and the early one the smallest. The flat run gives
+sign-off's figures within 0.1 ps: setup 1.8 ps at SS and hold 12.1 ps at FF
+inside the block, and 26.7 ps of output setup and 89.2 ps of output hold
+at SS at the ports, against sign-off's 26.7 and 89.1 ps.
 
-The models are approximations, and the read-back measures by how much.
-Port by port, they read setup at the inputs up to 45 ps better than the
-flat netlist at SS and 18 ps better at FF, and hold up to 28 ps better at
-SS and 21 ps better at FF. Setup at the outputs reads up to 20 ps worse at
-SS and 9 ps worse at FF. Most of the input difference is in the models'
-setup and hold arcs, which ``write_timing_model`` writes without the 5%
-derates. In release 1.0's SS model ``fb_dest[6]`` asked 143.1 ps of hold,
-exactly what the netlist asked without derates from an ideal edge, and
-15.3 ps less than it asked with them (run record Hand-off views read back).
-The arcs are also single values for an ideal clock edge and a sharp input,
-where a BUFx2 drives both in the flat run. At the outputs, in release
-1.0's read-back, the flat run's reference register arrived 16.5 ps later
-than the derated mean, which the top uses. A model has one clock-to-output
-table, the late one, so it cannot show hold at the outputs at all, and the
-table gives the flat figures for it.
+With the margins, no port reads better with the models than flat, in
+either mode or corner. Some ports still read worse, and the table gives the
+largest such pessimism in each group, the worst of the two modes, from
+``make views-readback`` on the third build of the release 1.1 flow (commit
+90c57e5), with its views rewritten by the current flow/views.tcl and
+flow/model_margins.py (run record Timing models with the derates).
 
-The top should therefore use the models for planning and time the
-boundary flat before it signs off (both netlists with their SPEF, read
-with ``read_spef -path`` for each instance). Until then it should keep
-45 ps of setup and 35 ps of hold margin at SS, and 20 and 25 ps at FF, at
-the block's inputs beyond what the models show, and take output hold from
-the table.
+.. list-table:: Pessimism left, model slack below flat slack (ps)
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``req_*`` inputs
+     - 5.1
+     - 2.5
+     - 5.0
+     - 7.6
+   * - ``resp_ready``
+     - 5.1
+     - 2.5
+     - 5.0
+     - 7.5
+   * - ``fb_*`` inputs
+     - 5.1
+     - 2.5
+     - 5.0
+     - 7.6
+   * - ``core_rst_n``
+     - 5.0
+     - no check
+     - 5.0
+     - no check
+   * - ``scan_en`` (shift)
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``scan_in``
+     - 5.1
+     - 2.5
+     - 5.0
+     - 7.6
+   * - ``req_ready``
+     - 20.3
+     - 2.4
+     - 13.8
+     - 7.5
+   * - ``resp_*`` outputs
+     - 21.8
+     - 2.5
+     - 15.0
+     - 7.6
+   * - ``scan_out``
+     - 21.8
+     - 2.5
+     - 15.0
+     - 7.6
+
+Most of what is left comes from one model serving both modes. The two SDCs
+count their budgets from different reference registers, so a port's
+difference moves by 2 to 8 ps between ``func`` and ``shift``, and the
+margin takes the larger. At the outputs, setup stays 14 to 22 ps
+pessimistic, because the flat run's reference register arrives later than
+the derated mean that the top uses.
+
+The margins hold for the conditions of the read-back: a BUFx2 on every
+input and on ``core_clk``, which drives both instances, and 4 fF on every
+output. They contain the derates and the difference between the models'
+ideal clock edge and the BUFx2 edge (about 74 ps of slew at the clock pin).
+A top that gives the block's clock pin or inputs slower edges should keep
+a few ps of margin of its own at the inputs, or time the boundary flat.
+``core_rst_n`` carries a margin of 181.8 ps at SS, because its one-period
+bound ignores clock latency (Reset), so a top that times the reset as an
+ordinary synchronous input will find it pessimistic by about that much.
 
 Reset
 -----
@@ -415,7 +482,7 @@ reset synchronizer flops and the SRAMs are not on the chains. One load
 takes 598 cycles, 5.98 us at the 100 MHz shift clock. The top can join the
 chains of the two instances, ``scan_out[c]`` of one instance to
 ``scan_in[c]`` of the other, for 8 chains of 1,196 flops. At FF that hop
-has 209.4 ps of clock to output against 75.0 ps of hold, so with both pins
+has at least 191.9 ps of clock to output against at most 86.4 ps of hold, so with both pins
 clocked at the same time it needs no hold buffer.
 
 .. list-table:: Modes
@@ -438,8 +505,8 @@ clocked at the same time it needs no hold buffer.
      - 2,000 ps on every port
 
 ``scan_en`` must be low in functional mode. It reaches every scan flop and
-clock gate, and needs 1,474.4 ps of setup at SS before the clock at the
-pin, so it may change only between shift cycles. The models carry its arcs
+clock gate, and needs 1,567.7 ps of setup at SS before the clock at the
+pin (the model with its margin), so it may change only between shift cycles. The models carry its arcs
 and the top holds it by mode. Both SDCs are written out from the
 constraints that sign-off read, with their budgets counted from one
 register's clock pin (``gen_lane[6].u_lane.s4_congestion[7]`` in

@@ -1,10 +1,12 @@
 """Port arcs of the hand-off models, against the budgets and the flat netlist."""
 
+import math
 import re
 import sys
 import tomllib
 
 out_dir, views_dir, lef_path = sys.argv[1], sys.argv[2], sys.argv[3]
+models_dir = sys.argv[4] if len(sys.argv) > 4 else views_dir
 CORNERS = ("slow", "fast")
 LOAD_FF = 4.0
 # The models' arcs and mean arrival carry no on-chip variation, so the
@@ -83,7 +85,7 @@ verdict(lef_pins == netlist_pins,
 # Arcs of every pin at both corners
 models = {}
 for corner in CORNERS:
-    pins, arrival, voltage = read_model(f"{views_dir}/route_computer_{corner}.lib")
+    pins, arrival, voltage = read_model(f"{models_dir}/route_computer_{corner}.lib")
     models[corner] = (pins, arrival)
     verdict(arrival is not None, f"{corner} model gives the mean register arrival ({arrival} ps)")
     verdict(set(pins) == lef_pins,
@@ -169,40 +171,78 @@ for row in rows:
     print("readback ports: " + " | ".join(row))
 
 # The models in the top against the netlist timed flat, port by port, with
-# the same SDC (func mode)
+# the same SDC. A model may read worse than the flat netlist, but never more
+# than 1 ps better.
+TOLERANCE = 1.0
+BOTH_MODES = ("func", "shift")
+COMPARED = [
+    ("req_* inputs", BOTH_MODES, r"req_(valid|op|dest|index|data)"),
+    ("resp_ready", BOTH_MODES, r"resp_ready"),
+    ("fb_* inputs", BOTH_MODES, r"fb_\w+"),
+    ("core_rst_n", BOTH_MODES, r"core_rst_n"),
+    ("scan_en", ("shift",), r"scan_en"),
+    ("scan_in", BOTH_MODES, r"scan_in"),
+    ("req_ready", BOTH_MODES, r"req_ready"),
+    ("resp_* outputs", BOTH_MODES, r"resp_(valid|none|index|router|port|hops|cost)"),
+    ("scan_out", BOTH_MODES, r"scan_out"),
+]
+
+
 def read_slacks(path):
     slacks = {}
     for line in open(path):
-        name, direction, setup, hold = line.split("\t")
+        name, direction, setup, hold = line.rstrip("\n").split("\t")
         slacks[name] = (float(setup), float(hold))
     return slacks
 
 
+def worst_over(pairs, check):
+    """Largest model-over-flat difference, its port, and the worst slacks."""
+    finite = [(name, model[check], netlist[check]) for name, model, netlist in pairs
+              if math.isfinite(model[check]) and math.isfinite(netlist[check])]
+    if not finite:
+        return None
+    name, model, netlist = max(finite, key=lambda item: item[1] - item[2])
+    return (model - netlist, name, min(item[1] for item in finite), min(item[2] for item in finite))
+
+
 comparison = []
 for corner in CORNERS:
-    top = read_slacks(f"{out_dir}/slack_{corner}_func.tsv")
-    flat = read_slacks(f"{out_dir}/flat_slack_{corner}_func.tsv")
-    for label, mode, direction, pattern, budget_name in GROUPS:
-        if mode != "func":
+    for mode in ("func", "shift"):
+        try:
+            top = read_slacks(f"{out_dir}/slack_{corner}_{mode}.tsv")
+            flat = read_slacks(f"{out_dir}/flat_slack_{corner}_{mode}.tsv")
+        except (OSError, ValueError) as error:
+            verdict(False, f"{corner} {mode}: no slack tables to compare ({error})")
             continue
-        names = [name for name in flat if re.fullmatch(pattern + r"(\[\d+\])?", name)]
-        pairs = [(top[f"rc{index}_{name}"], flat[name]) for name in names for index in (0, 1)
-                 if f"rc{index}_{name}" in top]
-        verdict(bool(names) and len(pairs) == 2 * len(names), f"{corner} {label}: {len(pairs)} top ports against {len(names)} flat ports")
-        if not pairs:
-            continue
-        setup = max(model[0] - netlist[0] for model, netlist in pairs)
-        hold = max(model[1] - netlist[1] for model, netlist in pairs)
-        worst_flat = (min(netlist[0] for _, netlist in pairs), min(netlist[1] for _, netlist in pairs))
-        worst_top = (min(model[0] for model, _ in pairs), min(model[1] for model, _ in pairs))
-        comparison.append([corner, label, f"{worst_top[0]:.1f}", f"{worst_flat[0]:.1f}", f"{setup:.1f}",
-                           f"{worst_top[1]:.1f}", f"{worst_flat[1]:.1f}", f"{hold:.1f}"])
+        for label, modes, pattern in COMPARED:
+            if mode not in modes:
+                print(f"readback ports: model against flat: {corner} {mode} {label}: not compared, held constant in both runs")
+                continue
+            names = [name for name in flat if re.fullmatch(pattern + r"(\[\d+\])?", name)]
+            pairs = [(f"rc{index}_{name}", top[f"rc{index}_{name}"], flat[name])
+                     for name in names for index in (0, 1) if f"rc{index}_{name}" in top]
+            if not names or len(pairs) != 2 * len(names):
+                verdict(False, f"{corner} {mode} {label}: {len(pairs)} top ports against {len(names)} flat ports")
+                continue
+            setup, hold = worst_over(pairs, 0), worst_over(pairs, 1)
+            if setup is None:
+                verdict(False, f"{corner} {mode} {label}: no setup slack to compare")
+                continue
+            row = [corner, mode, label, f"{setup[2]:.1f}", f"{setup[3]:.1f}", f"{setup[0]:.1f}", setup[1]]
+            row += [f"{hold[2]:.1f}", f"{hold[3]:.1f}", f"{hold[0]:.1f}", hold[1]] if hold else ["-", "-", "-", "-"]
+            comparison.append(row)
+            over = max(setup[0], hold[0] if hold else setup[0])
+            hold_text = (f"hold {hold[0]:+.1f} ps ({hold[1]}, model {hold[2]:.1f} / flat {hold[3]:.1f})"
+                         if hold else "no hold check")
+            verdict(over <= TOLERANCE,
+                    f"model against flat: {corner} {mode} {label}: model over flat, worst port: "
+                    f"setup {setup[0]:+.1f} ps ({setup[1]}, model {setup[2]:.1f} / flat {setup[3]:.1f}), {hold_text}")
 with open(f"{out_dir}/model_against_flat.tsv", "w") as table:
-    table.write("corner\tgroup\tsetup_top\tsetup_flat\tsetup_model_over_flat\thold_top\thold_flat\thold_model_over_flat\n")
+    table.write("corner\tmode\tgroup\tsetup_top\tsetup_flat\tsetup_model_over_flat\tsetup_port"
+                "\thold_top\thold_flat\thold_model_over_flat\thold_port\n")
     for row in comparison:
         table.write("\t".join(row) + "\n")
-for row in comparison:
-    print("readback ports: model against flat: " + " | ".join(row))
 
 if failures:
     print(f"readback ports: {failures} failed")

@@ -44,7 +44,8 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib
   }
 }
-set model $views/route_computer_$corner.lib
+set models [expr {[info exists ::env(MODELS)] ? $::env(MODELS) : $views}]
+set model $models/route_computer_$corner.lib
 if {[catch {read_liberty $model} message]} {
   verdict 0 "model $model does not load: $message"
   finish
@@ -241,6 +242,17 @@ puts "readback $label: $referenced port delays moved from the reference register
 if {[catch {read_sdc $out/top_${corner}_$mode.sdc} message]} {
   verdict 0 "adapted SDC does not read: $message"
   finish
+}
+
+# Shift is timed with scan_en free, as in the flat run, so that its arcs
+# are compared too
+if {$mode eq "shift"} {
+  foreach name $constants {
+    if {[string match *scan_en $name]} {
+      unset_case_analysis [get_ports $name]
+    }
+  }
+  set constants [lsearch -all -inline -not $constants *scan_en]
 }
 
 # Every endpoint constrained, and the slack at every block pin

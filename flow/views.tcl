@@ -79,7 +79,12 @@ unset_case_analysis [get_ports scan_en]
 # model folds into its arcs, so the top needs that figure to apply them.
 set arrival [mean_clock_arrival core_clk]
 set_clock_latency -source 0 [all_clocks]
-set model $views/route_computer_$view.lib
+
+# write_timing_model sets the derates aside while it times the arcs, so
+# this model is optimistic against the flat netlist. flow/model_margins.py
+# adds the margins from flat timing and writes the hand-off model.
+file mkdir $views/no_margin
+set model $views/no_margin/route_computer_$view.lib
 write_timing_model -library_name route_computer_$view -cell_name route_computer $model
 
 set library [open $model]
