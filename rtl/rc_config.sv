@@ -1,7 +1,8 @@
 // Configuration registers. Each register is written from the stage that reads
 // it (S4 for the health bitmap, load array, own router and topology, S5 for
 // the weights, S6 for the bias). A route then sees the writes accepted before
-// it and none after it. Every register sits behind its own clock gate.
+// it and none after it. Every register sits behind its own clock gate, and the
+// health bitmap is kept twice, one copy for each half of the lanes.
 module rc_config
   import rc_pkg::*;
 (
@@ -19,7 +20,7 @@ module rc_config
   input  logic [15:0]  data_s5,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  data_s6,
-  output logic [511:0] health,
+  output logic [HEALTH_COPIES-1:0][511:0] health,
   output logic [255:0] load,
   output logic [8:0]   own_router,
   output logic         hyperx,
@@ -29,31 +30,41 @@ module rc_config
   output logic [15:0]  bias
 );
 
-  // health bitmap words
-  for (genvar word = 0; word < 32; word++) begin : g_health
-    logic        enable;
-    logic        word_clk;
-    logic [15:0] value;
+  // health word enables
+  logic [31:0] health_enable;
 
-    assign enable = (write_s4 & (address_s4 == REG_HEALTH_BASE + 9'(word))) | reset;
+  for (genvar word = 0; word < 32; word++) begin : g_health_enable
+    assign health_enable[word] = (write_s4 & (address_s4 == REG_HEALTH_BASE + 9'(word))) | reset;
+  end
 
-    (* keep *)
-    rc_clock_gate u_gate (
-      .clk(clk),
-      .enable(enable),
-      .test_enable(scan_en),
-      .gated_clk(word_clk)
-    );
+  // health bitmap, one copy for each half of the lanes
+  // Lanes 0 to 7 read copy 0 and lanes 8 to 15 read copy 1, so each copy can
+  // be placed beside its own readers. Both copies take every write at the same
+  // edge. Every word of each copy has its own gate, so synthesis keeps the
+  // copies apart.
+  for (genvar copy = 0; copy < HEALTH_COPIES; copy++) begin : g_health_copy
+    for (genvar word = 0; word < 32; word++) begin : g_word
+      logic        word_clk;
+      logic [15:0] value;
 
-    always_ff @(posedge word_clk) begin
-      if (reset) begin
-        value <= 16'hFFFF;
-      end else begin
-        value <= data_s4;
+      (* keep *)
+      rc_clock_gate u_gate (
+        .clk(clk),
+        .enable(health_enable[word]),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (reset) begin
+          value <= 16'hFFFF;
+        end else begin
+          value <= data_s4;
+        end
       end
-    end
 
-    assign health[16 * word +: 16] = value;
+      assign health[copy][16 * word +: 16] = value;
+    end
   end
 
   // load array entries

@@ -4,6 +4,10 @@ package rc_pkg;
   localparam int LANES = 16;
   localparam int CANDIDATES = 16;
 
+  // Health bitmap copies, lane i reads copy i / HEALTH_COPY_LANES
+  localparam int HEALTH_COPIES = 2;
+  localparam int HEALTH_COPY_LANES = 8;
+
   // Request operations
   localparam logic [1:0] OP_ROUTE = 2'd0;
   localparam logic [1:0] OP_PATH_WRITE = 2'd1;

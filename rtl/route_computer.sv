@@ -100,7 +100,7 @@ module route_computer
   logic         route_valid_s9;
 
   // registers
-  logic [511:0] health;
+  logic [HEALTH_COPIES-1:0][511:0] health;
   logic [255:0] load;
   logic [8:0]   own_router;
   logic         hyperx;
@@ -400,7 +400,7 @@ module route_computer
       .congestion(congestion_staging[lane / 8][8 * (lane % 8) +: 8]),
       .dest(dest_s3),
       .hash(hash_s3),
-      .health(health),
+      .health(health[lane / HEALTH_COPY_LANES]),
       .load(load),
       .own_router(own_router),
       .hyperx(hyperx),
