@@ -40,7 +40,7 @@ $(NETLIST): $(RTL_FILES) flow/config.mk constraints/func.sdc
 .PHONY: floorplan
 floorplan: $(BUILD)/pdn.odb
 
-$(BUILD)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/settings.tcl $(SETTINGS_OVERRIDE)
+$(BUILD)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/corners.tcl flow/settings.tcl $(SETTINGS_OVERRIDE)
 	NETLIST=$(NETLIST) OUTPUT=$@ SETTINGS_OVERRIDE=$(SETTINGS_OVERRIDE) \
 	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
@@ -57,12 +57,12 @@ $(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/pdn.tcl flow/settings.tcl
 .PHONY: place
 place: $(BUILD)/place.odb
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/buffer_chains.tcl flow/settings.tcl \
-		constraints/func.sdc constraints/flow.sdc
+$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/place_regions.tcl flow/unit_groups.tcl flow/scan_stitch.tcl \
+		flow/buffer_chains.tcl flow/settings.tcl $(SETTINGS_OVERRIDE) constraints/func.sdc constraints/flow.sdc
 	mkdir -p $(BUILD)/reports
 	INPUT=$< OUTPUT=$@ HOLD_TRIAL=$(BUILD)/place_hold_trial.odb PICTURE=$(BUILD)/place.png \
 	REPORTS=$(BUILD)/reports SCAN_CHAINS=$(BUILD)/scan_chains.txt SDC=constraints/flow.sdc \
-	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+	SETTINGS_OVERRIDE=$(SETTINGS_OVERRIDE) $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 
 # Worst path into each pipeline stage
 .PHONY: stage-report
@@ -434,7 +434,8 @@ signoff:
 REVIEW := build/layout_review
 REVIEW_DB := $(FINAL)/route_computer.odb
 REVIEW_OPENROAD := openroad -exit -no_init -threads 4
-.PHONY: placement-groups placement-groups-bad macro-channels cell-classes group-paths
+.PHONY: placement-groups placement-groups-bad placement-groups-mirrored-bad macro-channels cell-classes group-paths \
+	group-paths-placed
 placement-groups:
 	mkdir -p $(REVIEW)
 	INPUT=$(REVIEW_DB) CELLS_OUT=$(REVIEW)/cells.txt $(REVIEW_OPENROAD) -log $(REVIEW)/placement_groups.log \
@@ -446,6 +447,13 @@ placement-groups-bad:
 	mkdir -p $(REVIEW)
 	INPUT=$(REVIEW_DB) BREAK=tests/cases/placement_groups_lane16.tcl $(REVIEW_OPENROAD) \
 	  -log $(REVIEW)/placement_groups_bad.log flow/placement_groups.tcl
+
+# Seen failing: the placement mirrored, so that each quad lies below the
+# banks of another
+placement-groups-mirrored-bad:
+	mkdir -p $(REVIEW)
+	INPUT=$(REVIEW_DB) BREAK=tests/cases/placement_groups_mirrored.tcl $(REVIEW_OPENROAD) \
+	  -log $(REVIEW)/placement_groups_mirrored_bad.log flow/placement_groups.tcl
 
 macro-channels:
 	mkdir -p $(REVIEW)
@@ -459,6 +467,13 @@ group-paths:
 	mkdir -p $(REVIEW)
 	INPUT=$(REVIEW_DB) SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc $(REVIEW_OPENROAD) \
 	  -log $(REVIEW)/group_paths.log flow/group_paths.tcl
+
+# The same paths on the database after the tree, with wires estimated from
+# the placement, to judge a placement before routing
+group-paths-placed:
+	mkdir -p $(BUILD)/reports
+	INPUT=$(BUILD)/cts.odb SPEF= SDC=constraints/func.sdc $(REVIEW_OPENROAD) \
+	  -log $(BUILD)/reports/group_paths_placed.log flow/group_paths.tcl
 
 # Seen failing: an SRAM address pin without a driver, a placed cell of no
 # class, and a path group that names no pin

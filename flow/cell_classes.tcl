@@ -40,6 +40,7 @@ proc master_kind {master} {
 set flow_classes {
   hold {^hold[0-9]*$} "repair_timing -hold, BUFx2 and HB* cells (tree, global-route and ECO stages)"
   hold_eco {^hold_eco_[0-9]+$} "hold touch-up on the routed database (flow/eco.tcl)"
+  place {^place[0-9]*$} "timing-driven global placement, buffers that its repair keeps"
   rebuffer {^rebuffer[0-9]*$} "repair_timing -setup, rebuffering"
   split {^split[0-9]*$} "repair_timing -setup, load splitting"
   clone {^clone[0-9]*$} "repair_timing -setup, gate cloning"

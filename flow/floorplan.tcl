@@ -16,6 +16,13 @@ link_design route_computer
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Synthesis buffers go before the cells are counted and placed, so that
+# repair buffers only the nets that the placement makes long
+source $::env(FLOW_DIR)/corners.tcl
+set cell_count [llength [$block getInsts]]
+remove_buffers
+puts "floorplan: [expr {$cell_count - [llength [$block getInsts]]}] synthesis buffers removed"
+
 # Macros by master and name
 set macros {}
 foreach name $macro_order {

@@ -5,7 +5,13 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source $::env(FLOW_DIR)/corners.tcl
-read_spef -corner slow $::env(SPEF)
+if {$::env(SPEF) eq ""} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  puts "group_paths: wires estimated from the placement"
+} else {
+  read_spef -corner slow $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 

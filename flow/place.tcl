@@ -1,6 +1,9 @@
 # Placement of route_computer
 
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
+  source $::env(SETTINGS_OVERRIDE)
+}
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
@@ -57,8 +60,9 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# First placement for the scan order
-global_placement -density $place_density
+# Timing-driven placement with the quads and bitmaps in their columns, then
+# the scan order by location
+source $::env(FLOW_DIR)/place_regions.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Every endpoint timed, before and after repair
@@ -71,7 +75,6 @@ proc check_constrained {label} {
 }
 check_constrained stitched
 
-global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -4,150 +4,8 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Groups by instance name. Synthesis is flat, so a name keeps its register
-# or clock gate and hierarchy; the first pattern that matches wins.
-set groups {}
-for {set lane 0} {$lane < 16} {incr lane} {
-  lappend groups lane$lane "^gen_lane\\\[$lane\\\]\\."
-}
-lappend groups \
-  staging {^u_bank_[pc][0-9]\.} \
-  health {^u_config\.g_health\[} \
-  load {^u_config\.g_load\[} \
-  weights {^u_config\.g_weight\[} \
-  config {^u_config\.} \
-  min_tree {^u_min_tree\.} \
-  update {^u_update_unit\.} \
-  response {^u_response_buffer\.} \
-  request {^u_request_parser\.} \
-  pipeline {^u_pipeline_registers\.} \
-  sequencer {^u_table_sequencer\.} \
-  stall {^u_stall_control\.} \
-  reset {^u_reset_sync\.}
-if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
-  puts "note: $::env(BREAK) applied to the group list"
-  source $::env(BREAK)
-}
-set names [dict keys $groups]
-set extra_bits [dict create sram [llength $names] port [expr {[llength $names] + 1}] scan [expr {[llength $names] + 2}]]
-
 set failed 0
-
-# Cells by name; macros, taps and filler aside
-set group_of [dict create]
-set cells {}
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend macros $inst
-    continue
-  }
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-  lappend cells $inst
-  set name [string map {\\ {}} [$inst getName]]
-  set index 0
-  foreach {group pattern} $groups {
-    if {[regexp $pattern $name]} {
-      dict set group_of $inst $index
-      break
-    }
-    incr index
-  }
-}
-
-proc is_clock_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Groups that a cell's outputs reach, as a bit mask, through unnamed logic up
-# to the first named cell, macro pin or port. Scan inputs count apart, so a
-# scan hold buffer is not taken for logic of the next chain's flop.
-set reach [dict create]
-proc reach_of {inst} {
-  global reach group_of extra_bits
-  set mask 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[$net getBTermCount] > 0} {
-      set mask [expr {$mask | (1 << [dict get $extra_bits port])}]
-    }
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} continue
-      set other [$sink getInst]
-      if {[[$other getMaster] isBlock]} {
-        set mask [expr {$mask | (1 << [dict get $extra_bits sram])}]
-      } elseif {[dict exists $group_of $other]} {
-        if {[[$sink getMTerm] getName] in {SI SE}} {
-          set mask [expr {$mask | (1 << [dict get $extra_bits scan])}]
-        } else {
-          set mask [expr {$mask | (1 << [dict get $group_of $other])}]
-        }
-      } else {
-        if {![dict exists $reach $other]} {
-          dict set reach $other [reach_of $other]
-        }
-        set mask [expr {$mask | [dict get $reach $other]}]
-      }
-    }
-  }
-  return $mask
-}
-interp recursionlimit {} 20000
-
-# Unnamed cells join a group when their logic feeds that group alone
-set lane_mask [expr {(1 << 16) - 1}]
-set class [dict create]
-foreach inst $cells {
-  if {[dict exists $group_of $inst]} {
-    dict set class $inst [list named [dict get $group_of $inst]]
-    continue
-  }
-  if {[is_clock_cell $inst]} {
-    dict set class $inst {clock {}}
-    continue
-  }
-  if {![dict exists $reach $inst]} {
-    dict set reach $inst [reach_of $inst]
-  }
-  set mask [dict get $reach $inst]
-  set logic [expr {$mask & ~(1 << [dict get $extra_bits scan])}]
-  if {$logic == 0} {
-    dict set class $inst [list [expr {$mask ? "scan" : "unloaded"}] {}]
-  } elseif {($logic & ($logic - 1)) == 0} {
-    set index 0
-    while {!(($logic >> $index) & 1)} {
-      incr index
-    }
-    if {$index < [llength $names]} {
-      dict set class $inst [list cone $index]
-    } else {
-      dict set class $inst [list [lindex {sram port} [expr {$index - [llength $names]}]] {}]
-    }
-  } elseif {($logic & ~$lane_mask) == 0} {
-    set quads {}
-    for {set lane 0} {$lane < 16} {incr lane} {
-      if {($logic >> $lane) & 1} {
-        lappend quads [expr {$lane / 4}]
-      }
-    }
-    set quads [lsort -unique $quads]
-    if {[llength $quads] == 1} {
-      dict set class $inst [list quad_shared $quads]
-    } else {
-      dict set class $inst {lanes_shared {}}
-    }
-  } else {
-    dict set class $inst {shared {}}
-  }
-}
+source $::env(FLOW_DIR)/unit_groups.tcl
 
 # Box, centroid and middle 80% of a list of cells, in um
 proc place_figures {insts} {
@@ -160,20 +18,16 @@ proc place_figures {insts} {
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
   set count [llength $xs]
-  set xs [lsort -real $xs]
-  set ys [lsort -real $ys]
   set low [expr {int(0.1 * ($count - 1))}]
   set high [expr {int(0.9 * ($count - 1))}]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach x $xs y $ys {
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  set figures [dict create centre_x [expr {[tcl::mathop::+ {*}$xs] / $count}] centre_y [expr {[tcl::mathop::+ {*}$ys] / $count}]]
+  foreach axis {x y} values [list [lsort -real $xs] [lsort -real $ys]] {
+    dict set figures min_$axis [lindex $values 0]
+    dict set figures max_$axis [lindex $values end]
+    dict set figures low_$axis [lindex $values $low]
+    dict set figures high_$axis [lindex $values $high]
   }
-  return [format "%6.1f %6.1f %6.1f %6.1f  %6.1f %6.1f  %6.1f-%-6.1f %6.1f-%-6.1f" \
-    [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end] \
-    [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
-    [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]]
+  return $figures
 }
 
 # Members: by name, and by name with the logic of their own cone
@@ -197,8 +51,8 @@ foreach inst $cells {
     if {$kind eq "named"} {
       dict lappend named_members $name $inst
     }
-    if {$index < 16} {
-      set quad quad[expr {$index / 4}]
+    if {[dict exists $quad_of $index]} {
+      set quad quad[dict get $quad_of $index]
       dict lappend all_members $quad $inst
       if {$kind eq "named"} {
         dict lappend named_members $quad $inst
@@ -211,6 +65,7 @@ foreach inst $cells {
 
 puts [format "placement_groups: %s, %d cells (macros, taps and filler aside)" [file tail $::env(INPUT)] [llength $cells]]
 puts "group      named   all   box of all (x0 y0 x1 y1, um)     centroid       x 10-90%       y 10-90%"
+set group_figures [dict create]
 foreach name [concat $names quad0 quad1 quad2 quad3] {
   set named [dict get $named_members $name]
   set all [dict get $all_members $name]
@@ -219,7 +74,12 @@ foreach name [concat $names quad0 quad1 quad2 quad3] {
     set failed 1
     continue
   }
-  puts [format "%-9s %6d %6d  %s" $name [llength $named] [llength $all] [place_figures $all]]
+  set figures [place_figures $all]
+  dict set group_figures $name $figures
+  dict with figures {
+    puts [format "%-9s %6d %6d  %6.1f %6.1f %6.1f %6.1f  %6.1f %6.1f  %6.1f-%-6.1f %6.1f-%-6.1f" $name \
+      [llength $named] [llength $all] $min_x $min_y $max_x $max_y $centre_x $centre_y $low_x $high_x $low_y $high_y]
+  }
 }
 puts "cells by how they were grouped:"
 foreach {kind label} {
@@ -242,8 +102,8 @@ puts [format "placement_groups: %d cells in no group of the table" $no_group]
 # (repair, hold, port and clock buffers) is counted apart from synthesis.
 set units {
   lanes {lane0 lane1 lane2 lane3 lane4 lane5 lane6 lane7 lane8 lane9 lane10 lane11 lane12 lane13 lane14 lane15 quad_shared lanes_shared}
-  min_tree {min_tree}
-  staging_registers {staging health load weights config}
+  min_tree {quad_minimum0 quad_minimum1 quad_minimum2 quad_minimum3 min_tree}
+  staging_registers {staging health0 health1 load config}
   update_parser_interfaces {update request response port}
   control {pipeline sequencer stall reset}
   sram_inputs {sram}
@@ -251,7 +111,7 @@ set units {
   scan {scan}
   clock {clock}
 }
-set flow_name {^((hold|hold_eco_|rebuffer|split|wire|load_slew|max_cap|clone|input|output)[0-9]+|(clkbuf|delaybuf|clock_macro|clock_align|far_sinks)_.*)$}
+set flow_name {^((hold|hold_eco_|place|rebuffer|split|wire|load_slew|max_cap|clone|input|output)[0-9]*|(clkbuf|delaybuf|clock_macro|clock_align|far_sinks)_.*)$}
 set unit_counts [dict create]
 foreach {unit keys} $units {
   foreach key $keys {
@@ -287,6 +147,7 @@ if {$total != [llength $cells]} {
 # Macros: position, pin edge, and the lanes that their staging registers feed
 puts "bank  orient  x0      y0      x1      y1      pin edge   lanes fed by its staging register"
 set bank_lanes [dict create]
+set bank_span [dict create]
 foreach inst $cells {
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp {^u_bank_([pc][0-9])\.} $name -> bank] || [is_clock_cell $inst]} continue
@@ -310,6 +171,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
     puts "FAIL: no lane is fed from bank $bank"
     set failed 1
   }
+  dict set bank_span $bank [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
   puts [format "%-4s  %-6s  %6.2f  %6.2f  %6.2f  %6.2f  %-4s %6.2f  %s" [string toupper $bank] [$inst getOrient] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
@@ -318,6 +180,43 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
 if {[llength $macros] != 6} {
   puts "FAIL: [llength $macros] macros, not 6"
   set failed 1
+}
+
+# Each quad lies below its path bank and the congestion bank that it
+# shares, and neighbouring quads keep their middle 80% apart
+puts "quad  banks   bank span x (um)  centroid x  x 10-90%"
+foreach {quad banks} {0 {p0 c0} 1 {p1 c0} 2 {p2 c1} 3 {p3 c1}} {
+  if {![dict exists $group_figures quad$quad]} continue
+  set low inf
+  set high -inf
+  foreach bank $banks {
+    if {![dict exists $bank_span $bank]} {
+      puts "FAIL: quad $quad has no bank [string toupper $bank]"
+      set failed 1
+      continue
+    }
+    lassign [dict get $bank_span $bank] bank_low bank_high
+    set low [expr {min($low, $bank_low)}]
+    set high [expr {max($high, $bank_high)}]
+  }
+  dict with group_figures quad$quad {
+    puts [format "%-4d  %-6s  %6.2f-%-6.2f     %6.1f      %6.1f-%-6.1f" $quad [string toupper [join $banks ,]] \
+      $low $high $centre_x $low_x $high_x]
+    if {$centre_x < $low || $centre_x > $high} {
+      puts [format "FAIL: quad %d centroid x %.1f um lies outside its banks, %.2f to %.2f um" $quad $centre_x $low $high]
+      set failed 1
+    }
+  }
+}
+foreach quad {0 1 2} {
+  set next [expr {$quad + 1}]
+  if {![dict exists $group_figures quad$quad] || ![dict exists $group_figures quad$next]} continue
+  set east [dict get $group_figures quad$quad high_x]
+  set west [dict get $group_figures quad$next low_x]
+  if {$east >= $west} {
+    puts [format "FAIL: the middle 80%% of quads %d and %d overlap in x, %.1f against %.1f um" $quad $next $east $west]
+    set failed 1
+  }
 }
 
 # Cell centres of the quads and macro boxes for the picture
@@ -337,8 +236,8 @@ if {[info exists ::env(CELLS_OUT)] && $::env(CELLS_OUT) ne ""} {
     set box [$inst getBBox]
     set group other
     lassign [dict get $class $inst] kind index
-    if {$kind in {named cone} && $index < 16} {
-      set group quad[expr {$index / 4}]
+    if {$kind in {named cone} && [dict exists $quad_of $index]} {
+      set group quad[dict get $quad_of $index]
     } elseif {$kind eq "quad_shared"} {
       set group quad$index
     }

@@ -43,6 +43,14 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
 set place_density 0.60
+# Columns from west to east under the macro row, fenced for the first
+# placement. Quad k holds lanes 4k to 4k + 3 below its path bank, and each
+# health copy sits between the two quads that read it. The strip above the
+# columns keeps the update unit, staging registers and request parser next
+# to their pins.
+set region_columns {quad0 health0 quad1 quad2 health1 quad3}
+set region_density 0.50
+set region_top_gap 10.0
 set hold_margin 10
 set setup_margin 0
 
@@ -112,7 +120,8 @@ set eco_cap_margin 10
 set eco_hold_recovery 12
 # Vt recovery: data cells with at least this setup slack at SS (ps) move to
 # the next slower flavor, the largest slacks first, and a cell whose slack
-# then lies below the floor goes back. The floor is the ECO's setup margin.
+# then lies below the floor, or whose loads' slew then lies within the ECO's
+# slew margin of the limit, goes back. The floor is the ECO's setup margin.
 set eco_vt_thresholds {200 120 80 50}
 set eco_vt_floor 20
 
