@@ -28,7 +28,10 @@ if {$::env(STEP) eq "power"} {
   source $::env(FLOW_DIR)/hold_repair.tcl
   puts [format "power: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-  set swapped [recover_vt $eco_vt_thresholds $eco_vt_floor]
+  # A swapped cell that leaves a slew the ECO would repair goes back
+  set slew_ceiling [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin / 100.0)}]
+  puts [format "power: slew ceiling %.1f ps" $slew_ceiling]
+  set swapped [recover_vt $eco_vt_thresholds $eco_vt_floor $slew_ceiling]
   puts [format "power: %d cells to a slower flavor, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     $swapped [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
   write_db $::env(OUTPUT)

@@ -99,7 +99,27 @@ proc inst_setup_slack {inst} {
   return $worst
 }
 
-proc recover_vt {thresholds floor} {
+# Worst slew over the pins that an instance drives
+proc inst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc recover_vt {thresholds floor slew_ceiling} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   # Cells that drive a clock net keep their flavor: the tree's arrivals were
@@ -133,7 +153,7 @@ proc recover_vt {thresholds floor} {
     set back 0
     foreach entry $swapped {
       lassign $entry inst master slower_master
-      if {[inst_setup_slack $inst] < $floor} {
+      if {[inst_setup_slack $inst] < $floor || [inst_load_slew $inst] > $slew_ceiling} {
         $inst swapMaster $master
         incr back
       }
