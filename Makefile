@@ -130,16 +130,17 @@ ci-flow: place check-floorplan early
 
 # Bench runs outside sign-off, in Verilator with our own clock gate and SRAM
 # models. bench-rtl repeats sign-off's bench runs on the RTL with the stall
-# copies assertion bound in, which sign-off's bench may not hold because it
-# reaches inside the design, and replays each run's transaction log against
-# the reference model. bench-workload does the same for the workload alone.
+# copies and health copies assertions bound in, which sign-off's bench may not
+# hold because they reach inside the design, and replays each run's
+# transaction log against the reference model. bench-workload does the same
+# for the workload alone.
 # CI runs both. Each -bad target runs a check on a broken input from
 # tests/cases and must fail.
 BENCH := build/bench
 BENCH_MODELS := checks/icg_model.v checks/fakeram_model.v
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-	tb/stall_copies_check.sv
+	tb/stall_copies_check.sv tb/health_copies_check.sv
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
 	--top-module route_computer_tb -Itb -Irtl -I. -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
@@ -154,12 +155,14 @@ define bench_build
 endef
 
 # Build folder, log name, plusargs. Passes when the run ends with BENCH PASS
-# and the stall copies were compared.
+# and the stall copies and health copies were compared. The health copies
+# line comes after BENCH PASS.
 define bench_run
 	$(BENCH_TIMEOUT) $(1)/obj/bench $(3) +period_ns=0.889 > $(1)/$(2).log 2>&1; \
-	  status=$$?; grep -E 'BENCH|ERROR|Error|^stall copies' $(1)/$(2).log | head -20; \
-	  test $$status -eq 0 && test "$$(grep -v '^- ' $(1)/$(2).log | tail -1)" = "BENCH PASS" && \
-	  grep -q '^stall copies equal at [1-9]' $(1)/$(2).log
+	  status=$$?; grep -E 'BENCH|ERROR|Error|^(stall|health) copies' $(1)/$(2).log | head -20; \
+	  test $$status -eq 0 && test "$$(grep -Ev '^(- |health copies )' $(1)/$(2).log | tail -1)" = "BENCH PASS" && \
+	  grep -q '^stall copies equal at [1-9]' $(1)/$(2).log && \
+	  grep -q '^health copies equal at [1-9]' $(1)/$(2).log
 endef
 
 # Bench on rtl/ with one file replaced by its copy under a sed script.
@@ -171,7 +174,8 @@ define bench_altered
 	$(call bench_build,$(1),$(subst rtl/$(2),$(1)/$(2),$(BENCH_RTL)))
 endef
 
-.PHONY: ci-bench bench-rtl bench-workload bench-workload-bad bench-stall-copies-bad bench-reset-write-bad
+.PHONY: ci-bench bench-rtl bench-workload bench-workload-bad bench-stall-copies-bad bench-health-copies-bad \
+	bench-reset-write-bad
 ci-bench: bench-rtl bench-workload
 
 $(BENCH)/rtl/obj/bench: $(wildcard rtl/*.sv tb/*.sv tb/*.svh) $(BENCH_MODELS) design.json
@@ -185,6 +189,7 @@ bench-rtl: $(BENCH)/rtl/obj/bench
 	  if $(MAKE) --no-print-directory -s bench-rtl-run NUMBER=$$number PLUSARGS="$$plusargs" \
 	      > $(BENCH)/rtl/run$$number.out 2>&1; then \
 	    echo "pass $$plusargs: $$(grep '^stall copies' $(BENCH)/rtl/run$$number.log)"; \
+	    echo "  $$(grep '^health copies' $(BENCH)/rtl/run$$number.log)"; \
 	    echo "  replay: $$(tail -1 $(BENCH)/rtl/run$$number.out)"; \
 	  else \
 	    echo "FAIL $$plusargs, see $(BENCH)/rtl/run$$number.log and run$$number.out"; status=1; \
@@ -212,6 +217,11 @@ bench-workload-bad: bench-workload
 bench-stall-copies-bad:
 	$(call bench_altered,$(BENCH)/stall_copies_bad,rc_stall_control.sv,tests/cases/stall_copy_altered.sed)
 	$(call bench_run,$(BENCH)/stall_copies_bad,backpressure,+test=backpressure)
+
+# The health copies assertion seen failing: one copy's words gated by the next word's enable
+bench-health-copies-bad:
+	$(call bench_altered,$(BENCH)/health_copies_bad,rc_config.sv,tests/cases/health_copy_altered.sed)
+	$(call bench_run,$(BENCH)/health_copies_bad,workload,+test=workload)
 
 # The reset register write test seen failing: a write in S6 kept through reset
 bench-reset-write-bad:
