@@ -3,10 +3,10 @@
 
 source $::env(FLOW_DIR)/unit_groups.tcl
 
-# Members and cell area of each column's group
+# Members and cell area of each fenced group
 set column_members [dict create]
 set column_area [dict create]
-foreach column $region_columns {
+foreach column [concat $region_columns request update] {
   dict set column_members $column {}
   dict set column_area $column 0.0
 }
@@ -25,7 +25,7 @@ foreach inst $cells {
   set master [$inst getMaster]
   dict set column_area $column [expr {[dict get $column_area $column] + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-foreach column $region_columns {
+foreach column [concat $region_columns request update] {
   if {![llength [dict get $column_members $column]]} {
     error "place_regions: group $column matches no instance"
   }
@@ -64,28 +64,52 @@ set bottom [expr {$top - $height}]
 # every fixed object of the core into each region. The core is therefore
 # cut to the rows for this placement, which leaves the macro band and its
 # blockage out.
-puts "place_regions: column      cells   area um2    x0      y0      x1      y1"
+proc fence {name x0 y0 x1 y1} {
+  global block dbu column_members column_area
+  puts [format "place_regions: %-10s %6d %9.1f  %6.2f  %6.2f  %6.2f  %6.2f" $name \
+    [llength [dict get $column_members $name]] [dict get $column_area $name] $x0 $y0 $x1 $y1]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $column_members $name] {
+    $group addInst $inst
+  }
+  [odb::dbPowerDomain_create $block $name] setGroup $group
+}
+
+puts "place_regions: group       cells   area um2    x0      y0      x1      y1"
 set x0 $left
 foreach column $region_columns {
-  set insts [dict get $column_members $column]
-  set area [dict get $column_area $column]
   if {$column in $quads} {
     set x1 [expr {$x0 + $quad_width}]
   } else {
-    set x1 [expr {$x0 + $area / $region_density / $height}]
+    set x1 [expr {$x0 + [dict get $column_area $column] / $region_density / $height}]
   }
-  puts [format "place_regions: %-10s %6d %9.1f  %6.2f  %6.2f  %6.2f  %6.2f" $column [llength $insts] $area \
-    $x0 $bottom $x1 $top]
-  set region [odb::dbRegion_create $block $column]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($top * $dbu)}]
-  set group [odb::dbGroup_create $region $column]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  [odb::dbPowerDomain_create $block $column] setGroup $group
+  fence $column $x0 $bottom $x1 $top
   set x0 $x1
 }
+
+# The request parser takes the west end of the strip, next to the request
+# pins, and the update unit the middle, below the channel that brings the
+# feedback pins. Both units' inputs reach clock gates, which the tree clocks
+# about 90 ps ahead of the registers.
+set strip_top [expr {$row_top / double($dbu)}]
+set request_width [expr {[dict get $column_area request] / $region_density / $region_top_gap}]
+fence request $left $top [expr {$left + $request_width}] $strip_top
+
+set feedback_x 0.0
+set feedback_pins 0
+foreach bterm [$block getBTerms] {
+  if {![string match fb_* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    set feedback_x [expr {$feedback_x + ([[$bpin getBBox] xMin] + [[$bpin getBBox] xMax]) / 2.0 / $dbu}]
+    incr feedback_pins
+  }
+}
+set feedback_x [expr {$feedback_x / $feedback_pins}]
+set update_width [expr {[dict get $column_area update] / $region_density / $region_top_gap}]
+fence update [expr {$feedback_x - $update_width / 2}] $top [expr {$feedback_x + $update_width / 2}] $strip_top
 $block setCoreArea [odb::Rect rows_area [$core xMin] [$core yMin] [$core xMax] $row_top]
 
 global_placement -density $place_density -timing_driven
