@@ -403,4 +403,6 @@ With ``scan_en`` high, every scan flop shifts from ``scan_in[c]`` to
 ``scan_out[c]`` on chain c (0 to 7). The chains invert at every flop, because
 the scan flop has only an inverted output. ``scan_en`` must be low in
 functional mode. The scan chains are stitched after synthesis, so the RTL ties
-``scan_out`` low.
+``scan_out`` low. A shift leaves every register in an arbitrary state, the
+copies of the stall and health registers included, so functional traffic
+after a shift must start with a reset (section Reset).
