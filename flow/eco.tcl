@@ -38,6 +38,63 @@ if {$::env(STEP) eq "power"} {
   exit
 }
 
+# Detailed route of an ECO. It can stop with DRT-1231, a pin without an
+# access point, where the net of the pin is routed again and the kept wires
+# of its neighbours cover the pin (the first build on the placement columns
+# stopped so on a health flop's SE pin). Every net of the instances within
+# 1 um of such a pin then loses its wire, and the route runs again.
+proc route_eco {report} {
+  global droute_end_iter
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $droute_end_iter -verbose 1} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set log [open $::env(ROUTE_LOG)]
+    set pins {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+      lappend pins $pin
+    }
+    close $log
+    set boxes {}
+    foreach pin [lsort -unique $pins] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route_eco: no instance for pin $pin"
+      }
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+        [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+    }
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach near $boxes {
+        lassign $near x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $net 1
+          }
+        }
+      }
+    }
+    puts "route_eco: DRT-1231 on [llength [lsort -unique $pins]] pins, [dict size $nets] nets near them routed again"
+    global_route -start_incremental
+    foreach net [dict keys $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  error "route_eco: detailed route still stops with DRT-1231 after $attempt attempts"
+}
+
 # Router violations that detailed_route leaves: the signal nets in them lose
 # their wires and are routed again, then the clock nets in them as well,
 # and the stage stops if any are left. The first release 1.1 build kept a
@@ -88,7 +145,7 @@ proc route_clean {report} {
       }
     }
     global_route -end_incremental
-    detailed_route -output_drc $report -droute_end_iter $droute_end_iter -verbose 1
+    route_eco $report
   }
 }
 
@@ -156,7 +213,7 @@ if {$::env(STEP) eq "hold"} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS)/eco_hold_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+  route_eco $::env(REPORTS)/eco_hold_drc.rpt
   route_clean $::env(REPORTS)/eco_hold_drc.rpt
   puts "hold: [llength $added] buffers"
   write_db $::env(OUTPUT)
@@ -298,6 +355,6 @@ if {!$unrouted} {
   exit
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/${prefix}_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+route_eco $::env(REPORTS)/${prefix}_drc.rpt
 route_clean $::env(REPORTS)/${prefix}_drc.rpt
 write_db $::env(OUTPUT)
