@@ -276,7 +276,7 @@ $(BUILD)/power.odb: $(BUILD)/eco.spef flow/eco.tcl flow/hold_repair.tcl flow/cor
 $(BUILD)/eco.odb: $(BUILD)/power.odb $(BUILD)/eco.spef flow/eco.tcl flow/hold_repair.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
 	STEP=repair INPUT=$< SPEF=$(BUILD)/eco.spef OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc ROUND=1 \
-	ROUTE_LOG=$(BUILD)/eco.log $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
 $(BUILD)/eco2.spef: $(BUILD)/eco.odb flow/eco.tcl flow/settings.tcl
 	STEP=extract INPUT=$< SPEF=$@ $(OPENROAD) -log $(BUILD)/eco2_extract.log flow/eco.tcl
@@ -284,7 +284,7 @@ $(BUILD)/eco2.spef: $(BUILD)/eco.odb flow/eco.tcl flow/settings.tcl
 $(BUILD)/eco2.odb: $(BUILD)/eco2.spef flow/eco.tcl flow/hold_repair.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
 	STEP=repair INPUT=$(BUILD)/eco.odb SPEF=$< OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc ROUND=2 \
-	ROUTE_LOG=$(BUILD)/eco2.log $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
 
 # Hold touch-up on the ECO's routed database, timed with its own extraction
 $(BUILD)/eco_hold.spef: $(BUILD)/eco2.odb flow/eco.tcl flow/settings.tcl
@@ -293,7 +293,7 @@ $(BUILD)/eco_hold.spef: $(BUILD)/eco2.odb flow/eco.tcl flow/settings.tcl
 $(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.spef flow/eco.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
 	STEP=hold INPUT=$(BUILD)/eco2.odb SPEF=$< OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
-	ROUTE_LOG=$(BUILD)/eco_hold.log $(OPENROAD) -log $(BUILD)/eco_hold.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/eco_hold.log flow/eco.tcl
 
 # Fill, final database, DEF, netlist and GDS, at the paths that sign-off reads
 FINAL := build/flow/final

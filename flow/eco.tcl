@@ -47,18 +47,22 @@ proc route_eco {report} {
   global droute_end_iter
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter $droute_end_iter -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $droute_end_iter -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    set log [open $::env(ROUTE_LOG)]
     set pins {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
       lappend pins $pin
     }
-    close $log
+    if {![llength $pins]} {
+      error "route_eco: DRT-1231 without a pin name in the router's output"
+    }
     set boxes {}
     foreach pin [lsort -unique $pins] {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
