@@ -257,9 +257,10 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl flow/corners.tcl flow/settin
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
 # Timing ECO on the routed database, timed with its own extraction: Vt
-# recovery, then two repair rounds. Each round keeps the wires of unchanged
-# nets and routes only the nets whose pins changed, and the second repairs
-# what the first round's new wires cost against their global-route estimate.
+# recovery, then a hold touch-up. The repair rounds below keep the wires of
+# unchanged nets and route only the nets whose pins changed, and the second
+# repairs what the first round's new wires cost against their global-route
+# estimate.
 .PHONY: eco
 eco: $(BUILD)/eco_hold.odb
 
@@ -273,6 +274,21 @@ $(BUILD)/power.odb: $(BUILD)/eco.spef flow/eco.tcl flow/hold_repair.tcl flow/cor
 	STEP=power INPUT=$(BUILD)/route.odb SPEF=$< OUTPUT=$@ SDC=constraints/flow.sdc \
 	$(OPENROAD) -log $(BUILD)/power.log flow/eco.tcl
 
+# Hold touch-up on the Vt-recovered database, with the routed database's
+# extraction
+$(BUILD)/eco_hold.odb: $(BUILD)/power.odb $(BUILD)/eco.spef flow/eco.tcl flow/corners.tcl flow/settings.tcl \
+		constraints/func.sdc constraints/flow.sdc
+	STEP=hold INPUT=$(BUILD)/power.odb SPEF=$(BUILD)/eco.spef OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
+	$(OPENROAD) -log $(BUILD)/eco_hold.log flow/eco.tcl
+
+# Two repair rounds, each with its own extraction, for a routed database
+# that misses setup. They are out of the chain since the placement columns:
+# the routed database met setup by 29 ps, and in the fifth release 1.1 build
+# the rounds' reroute of 1,200 to 2,500 nets stopped on DRT-1231 and then on
+# 394 router violations that it could not clear.
+.PHONY: eco-rounds
+eco-rounds: $(BUILD)/eco2.odb
+
 $(BUILD)/eco.odb: $(BUILD)/power.odb $(BUILD)/eco.spef flow/eco.tcl flow/hold_repair.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
 	STEP=repair INPUT=$< SPEF=$(BUILD)/eco.spef OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc ROUND=1 \
@@ -285,15 +301,6 @@ $(BUILD)/eco2.odb: $(BUILD)/eco2.spef flow/eco.tcl flow/hold_repair.tcl flow/cor
 		constraints/func.sdc constraints/flow.sdc
 	STEP=repair INPUT=$(BUILD)/eco.odb SPEF=$< OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc ROUND=2 \
 	$(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
-
-# Hold touch-up on the ECO's routed database, timed with its own extraction
-$(BUILD)/eco_hold.spef: $(BUILD)/eco2.odb flow/eco.tcl flow/settings.tcl
-	STEP=extract INPUT=$< SPEF=$@ $(OPENROAD) -log $(BUILD)/eco_hold_extract.log flow/eco.tcl
-
-$(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.spef flow/eco.tcl flow/corners.tcl flow/settings.tcl \
-		constraints/func.sdc constraints/flow.sdc
-	STEP=hold INPUT=$(BUILD)/eco2.odb SPEF=$< OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
-	$(OPENROAD) -log $(BUILD)/eco_hold.log flow/eco.tcl
 
 # Fill, final database, DEF, netlist and GDS, at the paths that sign-off reads
 FINAL := build/flow/final
