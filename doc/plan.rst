@@ -41,9 +41,9 @@ Units
      - Six ``fakeram_256x128`` macros behind the table wrapper, with a 64-bit
        staging register for each bank
    * - Registers
-     - Health bitmap (512 bits), load array (32 x 8 bits), port and path
-       weights (one copy for each lane), non-minimal bias, own router ID,
-       topology
+     - Health bitmap (512 bits, one copy for each half of the lanes), load
+       array (32 x 8 bits), port and path weights (one copy for each lane),
+       non-minimal bias, own router ID, topology
    * - Candidate lanes
      - ``LANES`` copies (16 planned). Each lane prices one candidate
    * - Minimum tree
@@ -326,6 +326,55 @@ farthest lanes missed setup by up to 18.8 ps at SS on that wire alone (run
 record Sign-off on the routed database after the ECO). The copies cost 192
 flops and 32 clock gates.
 
+The health bitmap is kept twice for the same reason. Lanes 0 to 7 read copy
+0 and lanes 8 to 15 read copy 1, so each copy can sit between the two quads
+that read it. With one bitmap, every lane's 512-to-1 health select ran from
+the lane's router register to the bitmap and back. After routing those paths
+carried 37 to 58 ps of wire on 176 to 217 um, and lane 9's was the worst
+setup path of the block (section RTL freeze). One enable per word, decoded
+once from the S4 token, opens the word's gate in both copies, so both copies
+take every write at the same edge and reset to all ones together. Each word
+of each copy has its own gate, which also keeps synthesis from merging the
+two copies. They cost 512 flops and 32 clock gates.
+
+Every lane evaluates the same route in the same cycle, and the copies never
+differ in functional mode, so a route sees one bitmap in both halves. The
+cases below follow from ``write_s4``, which is the S4 token ANDed with the
+inverse of the middle stall register. That register also enables the
+token's own register, so the token leaves S4 exactly at the edge where both
+copies load its word.
+
+.. list-table:: Health writes at the two copies
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A health write whose word holds the candidate router of lane 3 and of
+       lane 12, with one route just ahead of the write and one just behind it
+     - The token occupies S4, so no route looks up health in that cycle. The
+       route ahead did its S4 lookup one cycle earlier and sees the old word
+       in both halves. Both copies load the new word at the edge that moves
+       the token to S5 and the route behind it into S4, which then sees the
+       new word in both halves.
+   * - A health write while a table write or an update holds S1
+     - The table stall holds only the input register and S1. The token is
+       past S1 and moves on, and the write lands at its S4 edge as usual,
+       followed by bubbles.
+   * - A health write held at S4 by back-pressure
+     - ``write_s4`` is low while the pipeline holds, so neither copy is
+       written. Both are written at the edge where the token leaves S4.
+   * - The block reset asserting with a health write at S4
+     - The reset is ORed into every gate enable of both copies, and the reset
+       value takes priority over the write data, so both copies load all ones
+       at that edge and at every later reset edge. The reset also clears the
+       token, and the write is never seen after reset.
+   * - Scan shift
+     - The copies lie on the chains like any other flops and may hold
+       different values after a load. Functional traffic after a shift
+       starts with a reset, as the Route computer interface requires
+       (section Scan), which loads both copies with all ones.
+
 Congestion update
 -----------------
 
@@ -351,8 +400,8 @@ both the functional mode and scan shift (100 MHz). Every clock gate is an
 ASAP7 ICG cell behind the clock-gate wrapper, with its test enable tied to
 ``scan_en``. There is one gate for each pipeline stage of each lane, one for
 each stage of the minimum tree and the staging registers, and one for each
-wide register group (a health word, a load entry, each lane's copy of each
-weight, the bias), about 180 in all. The SRAM clock pins hang on the same tree as the registers.
+wide register group (a health word of each copy, a load entry, each lane's
+copy of each weight, the bias), 230 in all. The SRAM clock pins hang on the same tree as the registers.
 
 The tree is built to the sign-off clock slew limit at the slow corner. Port
 budgets count from the mean clock arrival at the registers, so the port
@@ -360,7 +409,8 @@ registers at each edge are kept within the sign-off skew limit of that mean.
 
 The tree is built in flow/cts.tcl. The SRAM clock pins are taken off before
 the tree builder runs, so that it does not build a macro tree of their own.
-The builder then balances the 198 gates and the 32 ungated flops with LVT
+The builder then balances the gates (198 in the third build of the release
+1.1 flow, which had one health bitmap) and the 32 ungated flops with LVT
 buffers (BUFx4 to BUFx12, a BUFx16f root). It starts every gated net with a
 root buffer of its own that only repeats the gate's output, so we take that
 root out and let the gate, now an ICGx5, drive the buffers below it. An
@@ -454,8 +504,9 @@ Scan
 Full scan uses 8 chains of SDFH flops. SDFH has only an inverted output, so
 each chain inverts at every flop. The two synchronizer flops with
 asynchronous clear are kept off the chains, and the SRAMs are not scanned.
-The 4,786 scan flops make 8 chains of 598, and one load takes about 6 us at
-100 MHz.
+The 5,296 scan flops make 8 chains of 662, and one load takes about 7 us at
+100 MHz. The chain length follows from the flop count, so no script holds
+it.
 
 The chains are stitched twice. After the first global placement each chain
 takes one vertical strip of the core, north through its west half and back
@@ -659,6 +710,27 @@ The synthesized column includes the kept synthesis buffers. The lanes came
 out as planned, and the rest of the block is smaller than its estimate, so
 the placed count stays below 50,000.
 
+The second health copy, which the estimates above leave out, takes the
+synthesized netlist from 39,811 to 40,774 cells, 963 more. Of those, 512 are
+flops and 32 clock gates, and the copy adds no logic of its own. The fan-in
+of the 16 lanes' S4 health flops comes to 76 fewer cells (8,145 against
+8,221), since each health bit now drives 8 lanes rather than 16. The other
+495 come from ABC's different mapping of the rest of the block.
+
+The floorplan stage now removes the synthesis buffers (3,761 of this
+netlist) before the cells are counted, where release 1.0 kept 3,817 of its
+3,867 through placement. The starting utilization is
+therefore counted on the netlist that sign-off's size figure also counts,
+buffers and ties aside, with scan flops, taps and macros: 55.92% on the
+frozen outline. With the buffers kept the copy would have raised it from
+56.05% to 57.01%, outside the floorplan check's 56% plus or minus one
+point. The timing-driven placement and repair put buffers back where wires
+need them. The fifth release 1.1 build, the first with the copy, had
+40,424 cells after placement repair, 43,019 after the tree and 43,486 after
+global-route repair, against the goal of at most 44,000 placed cells. Its
+ECO did not finish, so there is no final count (run record Release 1.1
+builds, section Fifth build).
+
 Floorplan
 ---------
 
@@ -727,7 +799,7 @@ end. Each macro is therefore placed in R180 (pins east) or MX (pins west), so
 that the control and address pins sit at the south end of the pin edge, next
 to the standard cells.
 
-.. list-table:: Macro row (x from the west core edge, estimate)
+.. list-table:: Macro row on the frozen outline (x in die coordinates)
    :header-rows: 1
 
    * - Macro
@@ -735,27 +807,27 @@ to the standard cells.
      - Orientation
      - Pin edge
    * - P0
-     - 0 to 16.72
+     - 1.24 to 17.96
      - R180
      - east, into channel 1
    * - C0
-     - 26.97 to 43.69
+     - 27.54 to 44.26
      - MX
      - west, into channel 1
    * - P1
-     - 43.69 to 60.41
+     - 44.26 to 60.98
      - R180
      - east, into channel 2
    * - P2
-     - 70.65 to 87.37
+     - 70.56 to 87.28
      - MX
      - west, into channel 2
    * - C1
-     - 87.37 to 104.09
+     - 87.28 to 104.00
      - R180
      - east, into channel 3
    * - P3
-     - 114.34 to 131.06
+     - 113.58 to 130.30
      - MX
      - west, into channel 3
 
@@ -776,97 +848,115 @@ address pins, 21 of 48 of them under a channel mouth, and the address
 drivers are 22 to 88 um from the pins (``make macro-channels``, run record
 Placement of the units, SRAM input buffers and cell origins).
 
-The placement has no region, group or bound. The lanes were planned as
-quads under their path banks, so that a bank's 64 data bits drop straight
-into its quad. The placer did otherwise: it clustered each lane's logic by
-its widest connections, the 512-bit health bitmap and the broadcast request
-fields, rather than by its 24 table bits. The table below gives the cell
-centres of each group on the final database (``make placement-groups``).
-The macro band starts at y = 111.48 um, and the path banks are centred at x
-= 9.6 (P0), 52.6 (P1), 78.9 (P2) and 121.9 um (P3).
+The lanes are placed as quads under their path banks, so that a bank's 64
+data bits drop straight into its quad, and each copy of the health bitmap
+sits between the two quads that read it. The first global placement fences
+six columns from west to east, quad 0, health copy 0, quad 1, quad 2,
+health copy 1 and quad 3, with the same height (flow/place_regions.tcl).
+A quad's group holds its lanes' named registers, each lane's copy of the
+weights, the quad's first two minimum levels (S7) and every unnamed cell
+whose logic feeds those alone, and a health group holds its copy's
+registers and gates (flow/unit_groups.tcl). Two more fences sit in the
+strip above the columns: the request parser at its west end, next to the
+request pins, and the update unit in the middle, below the channel that
+brings the feedback pins. Everything else places freely in that strip and
+in a band below the columns.
 
-.. list-table:: Placed groups (um, final database)
+Each column takes its group's cell area at a region density of 0.5, so
+that the repair, hold and tree cells that the flow adds later, about 6% of
+the cells in the third build of the release 1.1 flow, still leave the
+quads below the placer's target density of 0.6. The health columns are as
+narrow as that allows, and the quads share the rest of the core width. The
+columns end 10 um below the top row. That strip of 1,290 um2 holds the
+staging registers, the SRAM drivers, the update unit with the feedback
+queue and the request parser (about 630 um2), next to the SRAM pins, the
+feedback pins and the request pins. The request parser's and the update
+unit's fences are as wide as their area at the region density needs over
+the strip's height (10 um and 37 um). Both units take inputs whose
+external delay leaves little time, and both feed clock gates with them,
+which the tree clocks about 90 ps ahead of the registers. Left free, the
+update unit went below the columns in one trial, 80 um south of the
+channel that carries the feedback wires, and in another 22 um west of it,
+and the feedback inputs missed setup at the queue's gates by 31 and 86 ps
+after the tree (run record Placement along the data flow).
+
+.. list-table:: Fences of the first placement (synthesized cells, scan flops swapped, fifth release 1.1 build)
    :header-rows: 1
 
    * - Group
      - Cells
-     - Centroid (x, y)
-     - Middle 80% in x
-     - Middle 80% in y
+     - Cell area (um2)
+     - Width (um)
+     - x and y (um)
    * - Quad 0 (lanes 0 to 3)
-     - 7,767
-     - 56.3, 46.2
-     - 29.5 to 76.0
-     - 9.6 to 81.9
+     - 7,455
+     - 1,033.9
+     - 29.49
+     - 1.24 to 30.73, y 29.89 to 100.16
+   * - Health copy 0
+     - 544
+     - 195.0
+     - 5.55
+     - 30.73 to 36.28, y 29.89 to 100.16
    * - Quad 1 (lanes 4 to 7)
-     - 7,921
-     - 67.6, 42.0
-     - 33.1 to 92.2
-     - 15.3 to 82.5
+     - 7,517
+     - 1,036.1
+     - 29.49
+     - 36.28 to 65.77, y 29.89 to 100.16
    * - Quad 2 (lanes 8 to 11)
-     - 7,866
-     - 80.5, 72.9
-     - 33.9 to 113.8
-     - 40.1 to 100.6
+     - 7,420
+     - 1,027.9
+     - 29.49
+     - 65.77 to 95.26, y 29.89 to 100.16
+   * - Health copy 1
+     - 544
+     - 195.0
+     - 5.55
+     - 95.26 to 100.81, y 29.89 to 100.16
    * - Quad 3 (lanes 12 to 15)
-     - 8,054
-     - 83.5, 47.4
-     - 23.3 to 116.6
-     - 15.8 to 93.0
-   * - Staging registers
-     - 1,241
-     - 70.4, 99.4
-     - 20.9 to 110.0
-     - 88.4 to 106.5
-   * - Health bitmap
-     - 663
-     - 41.0, 35.3
-     - 27.5 to 50.2
-     - 3.6 to 70.6
-   * - Load array
-     - 348
-     - 73.0, 67.2
-     - 68.7 to 76.9
-     - 51.4 to 83.6
-   * - Minimum tree
-     - 2,252
-     - 90.3, 43.3
-     - 67.6 to 110.1
-     - 29.8 to 60.6
+     - 7,468
+     - 1,033.0
+     - 29.49
+     - 100.81 to 130.30, y 29.89 to 100.16
+   * - Request parser
+     - 251
+     - 50.1
+     - 10.02
+     - 1.24 to 11.26, y 100.16 to 110.16
    * - Update unit
-     - 1,064
-     - 53.6, 92.6
-     - 27.0 to 77.8
-     - 84.4 to 100.6
-   * - Response register
-     - 508
-     - 115.4, 52.2
-     - 104.0 to 126.0
-     - 45.8 to 60.3
+     - 988
+     - 182.6
+     - 36.52
+     - 47.51 to 84.03, y 100.16 to 110.16
 
-The four quads overlap across the middle of the cell region, 40 to 70 um
-below the macro band. Quad 0 lies 47 um east of P0 and quad 3 38 um west of
-P3. The staging registers form a band just below the macros. The single
-central copy of the health bitmap lies in the south-west, with the lanes'
-health selects around it, and the load array, the update unit and the
-staging registers fill the middle. These are the two dense patches of the
-global router's congestion map. The minimum tree lies east of the middle
-and ends at the response register on the east edge.
+The height follows from the total, (4 x 1,033 + 2 x 195) / 0.5 / 129.06 =
+70.1 um (70.27 um with the largest quad), so the columns run from y = 29.89
+to 100.16 um. The band below them (about 3,620 um2) holds the minimum
+tree's last two levels, the response register, the load array and the
+pipeline control, and the clock tree and hold cells that the tree stage
+adds there.
 
-At SS on the extracted database the table-data paths from the SRAMs to the
-lanes keep 400 to 670 ps of slack, so the distance from the banks costs
-them nothing that matters. The S4 health selects carry 37 to 58 ps of wire
-on 176 to 217 um of path, against 9.4 ps of margin on the worst one
-(``make group-paths``). We estimate, without a trial, that one placement
-region per quad under its bank would move the S4 wire part by no more than
-about 20 ps either way, because the single bitmap would then be 30 to 65 um
-from the outer quads. A real gain on S4 needs a bitmap copy per half, which
-the frozen RTL does not have.
+The global placer takes a region only from a power domain's group, and it
+counts every fixed object of the core into each region, so with the macro
+band's blockage inside the core it diverged (GPL-0305). The script
+therefore cuts the core to the rows for this one placement, then takes the
+domains, groups and regions away and restores the frozen core before
+repair, so that repair and legalization treat every cell alike. The
+floorplan check compares the placed core with the frozen outline. A region made without a domain was
+ignored (371 of 7,268 quad 0 cells inside it). The synthesis buffers are
+removed in the floorplan stage, before the cells are counted, and the first
+placement is timing-driven. The incremental timing-driven placement of
+earlier builds did nothing (GPL-0156, every instance was already placed)
+and is gone.
 
-Release 1.1 keeps this placement. It changes the clock tree, the scan order
-and the hold cells from the tree stage on, and the placement database is
-the same as release 1.0's. Placing the quads and the bitmap along the data
-flow was not tried for it.
+On the fifth release 1.1 build's routed database every quad's centroid lies
+within the span of its banks (16.0, 50.9, 80.6 and 115.7 um for quads 0 to
+3), the middle 80% of neighbouring quads are apart, and the S4 health
+lookups keep +29.0 to +129.4 ps at SS with 28 to 58 ps of wire, before the
+Vt recovery (``make placement-groups``, ``make group-paths``). With one
+bitmap they kept +9.4 to +23.0 ps with 37 to 58 ps of wire at release 1.0.
+The worst of them, quad 1's, still runs 176 um, because the select logic of
+a lane spreads over the 70 um height of its health column.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -879,16 +969,19 @@ flow was not tried for it.
      - west
      - 33
      - y 97.1 to 100.2 um, at the top of the cell region and 11 um below
-       P0, next to the input register and the SRAM address registers
+       P0, next to the request parser's fence at the west end of the strip
    * - response
      - east
      - 40
-     - y 62.4 to 66.1 um, in the middle of the cell region, next to the
-       response register
+     - y 62.4 to 66.1 um, in the middle of the cell region, beside quad
+       3's column. The response register lies in the band below the
+       columns, its cells centred at (115.8, 24.1) um, about 40 um south of
+       the pins
    * - feedback
      - north
      - 22
-     - x 64.8 to 66.8 um, above channel 2, with the queue at its mouth
+     - x 64.8 to 66.8 um, above channel 2, with the update unit's fence
+       below the channel's mouth (the queue's cells centred at x 55.1 um)
    * - clock, reset, scan
      - south
      - 19
@@ -974,3 +1067,13 @@ to solve. From then on an RTL change needs a reason from a report, a review
 or a failing test, and that reason is written in the commit message and in
 the run record of the change. The outline is frozen with it (section
 Floorplan).
+
+The first such change keeps a second copy of the health bitmap (section Table
+sequencer). The S4 health lookups carry 37 to 58 ps of wire on 176 to 217 um
+of path from each lane to the single bitmap and back (run record Placement of
+the units, SRAM input buffers and cell origins), and the worst setup path of
+the release 1.1 flow is lane 9's S4 health lookup, at +1.8 ps against a goal
+of +9.4 ps (run record Release 1.1 builds, section Third build). Placement
+regions alone would leave the outer quads 30 to 65 um from one bitmap. Ports,
+latency, stall behaviour and every result are unchanged, and the testbench
+passes without a change.

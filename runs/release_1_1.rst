@@ -2,17 +2,137 @@ Release 1.1 builds
 ==================
 
 Release 1.1 was to take back power and area from release 1.0 with every
-limit held. Four builds of its flow ran, each in a fresh clone with an
-empty build folder under ``make signoff RECORD=--record``. None signs off,
-since the release's goals for logic power and setup are missed, so release
-1.0 (commit 8635b6d) stays the signed-off design. The third build (commit
-90c57e5) is the best routed database: it meets every limit of the
-specification, and the flow on main rebuilds it, since the later commits
-change comments, run records and a review script only. runs/signoff.csv
-holds its figures. All four builds reuse release 1.0's placement, which the
-flow rebuilds byte for byte; the first two differ from it from the clock
-tree on, and the third and fourth from the second build's after detailed
-routing.
+limit held. Four builds of its first flow ran, each in a fresh clone with
+an empty build folder under ``make signoff RECORD=--record``. None signs
+off, since the release's goals for logic power and setup are missed, so
+release 1.0 (commit 8635b6d) stays the signed-off design. The third build
+(commit 90c57e5) is the last that reached sign-off: it meets every limit of
+the specification, and runs/signoff.csv holds its figures. Those four
+builds reuse release 1.0's placement.
+
+The fifth build is the first on the placement columns and the RTL with two
+health copies (run record Placement along the data flow). It met setup by
+29.0 ps on its routed database, but its ECO did not finish, so it has no
+sign-off figures, and the flow on main has not yet completed a build.
+
+Fifth build
+-----------
+
+A fresh clone of commit bf117f2 with an empty build folder, started at
+10:47 on 8 threads under ``make signoff RECORD=--record``. It did not reach
+sign-off. It is the first
+build on the placement columns and the RTL with two health copies (run
+record Placement along the data flow). Up to the Vt recovery it ran
+through, and it stopped twice in the ECO's repair rounds, so it was resumed
+in the same clone three times, each time after a commit that changed the
+ECO alone. Every earlier stage was kept, since no commit changed its
+inputs.
+
+=======================================  ==============  ==============  ==========
+stage                                    setup WNS (SS)  hold WNS (FF)   cells
+=======================================  ==============  ==============  ==========
+placement, after repair                  +0.1 ps         --              40,424
+tree, after repair                       +14.2 ps        +14.5 ps        43,019
+global route, first                      -12.7 ps        +4.2 ps         43,019
+global route, after repair (no           +22.1 ps        +6.7 ps         43,486
+overflow)
+detailed route (0 violations),           +29.0 ps        -3.1 ps         --
+extracted
+Vt recovery (33,076 cells slower)        +9.9 ps         +4.9 ps         --
+hold touch-up, estimate (4 buffers)      +9.9 ps         +8.0 ps         --
+=======================================  ==============  ==============  ==========
+
+The repair rounds did not serve this placement. Round 1 (commit bf117f2)
+stopped in its detailed route with ``[ERROR DRT-1231] Pin
+u_config.g_health_copy\[1\].g_word\[15\].value\[5\]$_DFF_P_/SE does not
+have access point``, on the scan enable net, which the round routed again
+among kept wires. Commit 96d071a made the route take the wires of every net
+near such a pin and run again, but read the pin from the stage log, which
+is not flushed at that point, and commit 620d18f reads the router's own
+output instead. With that, round 1 routed (99 nets near the pin taken
+out), and came out of extraction at -30.3 ps where its estimate read
++20.0 ps, on a broadcast of ``u_config.own_router`` to lane 15's S4. Round
+2 stopped on DRT-1231 again (83 nets taken out) and then kept 394 router
+violations, mostly shorts and spacing against kept clock wires, through
+its cleanup. Since the routed database had met setup by 29.0 ps and read
++9.9 ps after the Vt recovery, commit 59f1647 takes the rounds out of the
+chain (``make eco-rounds`` still runs them) and puts the hold touch-up on
+the Vt-recovered database with the routed extraction.
+
+The resumed build of commit 59f1647 placed 4 hold buffers at 4.9 to 8.0 ps
+(``hold: u_update_unit.u_feedback_queue.gen_entry[3].entry[18]$_DFF_P_/D at
+4.9 ps, 1 buffers``), and its detailed route of them stopped on DRT-1231 at
+the same SE pin again. The retry, with 99 nets taken out, started from
+20,951 violations, as round 2's had, and it had not finished when this
+record was written at 14:40, so the build has no final database and no
+sign-off figures. DRT-1231 on that pin came in every incremental detailed
+route of this database, even for 4 buffers, so the retry's way of taking
+out wires near the pin is not the cause's cure. The pin's access with the
+kept wires around it is the open item of the flow.
+
+Figures that the build did reach, against the third build:
+
+==========================================  ==============  ==============
+figure                                      third build     fifth build
+==========================================  ==============  ==============
+synthesized cells (buffers and ties aside)  35,942          37,011
+cells after placement repair                40,412          40,424
+cells after the tree                        43,727          43,019
+cells after global-route repair             44,430          43,486
+clock tree buffers after the tree           754             824
+setup after global-route repair (SS)        +6.5 ps         +22.1 ps
+global-route wirelength                     595,834 um      596,473 um  
+routed, extracted, setup at SS              -7.0 ps         +29.0 ps
+routed, extracted, hold at FF               +10.1 ps        -3.1 ps
+after Vt recovery, setup at SS              -5.6 ps         +9.9 ps
+after Vt recovery, hold at FF               +11.9 ps        +4.9 ps
+cells moved to a slower flavor              34,490          33,076
+==========================================  ==============  ==============
+
+On the routed database, timed with its extraction at SS before the Vt
+recovery (``flow/group_paths.tcl``), the S4 health lookups kept +29.0 to
++129.4 ps, with 28 to 58 ps of wire on 104 to 176 um of path, where the
+third build's worst was +1.8 ps after its ECO and release 1.0's +9.4 ps
+(run record Placement of the units, SRAM input buffers and cell origins)::
+
+    group                          slack  arrival  cells   wire  wire um
+    S4 health, quad 0               103.5   1007.4  560.3   38.4    154.1
+    S4 health, quad 1                29.0   1060.0  536.9   57.7    176.0
+    S4 health, quad 2                92.4    999.4  555.7   27.7    138.2
+    S4 health, quad 3               129.4    972.4  517.6   36.7    104.0
+
+``flow/placement_groups.tcl`` on the same database passed, with every
+quad's centroid within the span of its banks and neighbouring quads apart
+(doc/placement_quads.png is drawn from it)::
+
+    quad  banks   bank span x (um)  centroid x  x 10-90%
+    0     P0,C0     1.24-44.26        16.0         4.5-27.7
+    1     P1,C0    27.54-60.98        50.9        39.4-62.1
+    2     P2,C1    70.56-104.00       80.6        69.4-91.9
+    3     P3,C1    87.28-130.30      115.7       103.8-126.7
+
+Not measured on this build: power, skew, insertion delay, port timing, IR
+drop, DRC, LVS, the own checks and the views. The placed-cell goal is met
+up to global routing (43,486 against at most 44,000), but no final count
+exists.
+
+Builds stopped before sign-off
+------------------------------
+
+Two builds of the placement columns stopped early. A fresh clone of commit
+bd3d64e was stopped after its tree, where the feedback inputs missed setup
+at the update unit's clock gates by 86.4 ps (run record Placement along
+the data flow). A fresh clone of commit ce71d6d, on a branch that put the
+clock tree, the gates and the clock delay cells in RVT, stopped at its own
+route gate::
+
+    route: setup -22.0 ps and hold 11.3 ps at global route, beyond the 10 ps allowed before detailed routing
+
+Its tree came 78 ps later at SS (register mean 382.1 against 303.6 ps
+after the tree) and took 8 more buffers, and the feedback queue's gates
+missed setup by 22.9 ps after the tree, since the gates are clocked further
+ahead of their registers in RVT. The branch did not go to main, and the
+tree stays LVT. Its power was not measured.
 
 Third build
 -----------

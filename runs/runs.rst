@@ -52,4 +52,14 @@ eco_kept_wires, Vt in repair session  ECO round 1, extracted     -48.4     -60.4
 eco_kept_wires, both rounds           sign-off                   1.8       0.0       12.1         0         0            24,985 um2 core, 58.09% used
 release_1_1, third build              sign-off                   1.8       0.0       12.1         0         0            24,985 um2 core, 58.09% used
 release_1_1, fourth build             sign-off                   -4.0      -4.0      12.1         0         0            24,985 um2 core, 58.10% used
+placement_data_flow, buffers          clock tree                 -35.3     -212.4    14.6         --        --           24,985 um2 core, 59.06% used
+placement_data_flow, frozen           global route               -30.0     -126.8    10.2         0         --           24,985 um2 core, 58.32% used
+placement_data_flow, copy             global route               -7.7      -21.6     10.3         0         --           24,985 um2 core, 59.47% used
+placement_data_flow, strip            global route               14.2      0.0       11.0         0         --           24,985 um2 core, 59.55% used
+placement_data_flow, bd3d64e          clock tree                 -86.4     -864.4    14.8         --        --           24,985 um2 core, 59.10% used
+placement_data_flow, bf117f2          clock tree                 14.2      0.0       14.5         --        --           24,985 um2 core, 59.19% used
+release_1_1, fifth build              global route               22.1      0.0       6.7          0         --           24,985 um2 core, 59.37% used
+release_1_1, fifth build              detailed route, 0 DRC      29.0      0.0       -3.1         --        0            --
+release_1_1, fifth build              ECO round 1, DRT-1231      --        --        --           --        --           stopped
+release_1_1, RVT tree                 global route               -22.0     -92.6     11.3         0         --           24,985 um2 core, 59.51% used
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================
