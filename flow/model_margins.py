@@ -156,4 +156,5 @@ def main():
             table.write(f"{corner}\t{name}\t{check}\t{value:.1f}\n")
 
 
-main()
+if __name__ == "__main__":
+    main()

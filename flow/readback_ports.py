@@ -5,6 +5,8 @@ import re
 import sys
 import tomllib
 
+from model_margins import read_slacks
+
 out_dir, views_dir, lef_path = sys.argv[1], sys.argv[2], sys.argv[3]
 models_dir = sys.argv[4] if len(sys.argv) > 4 else views_dir
 CORNERS = ("slow", "fast")
@@ -186,14 +188,6 @@ COMPARED = [
     ("resp_* outputs", BOTH_MODES, r"resp_(valid|none|index|router|port|hops|cost)"),
     ("scan_out", BOTH_MODES, r"scan_out"),
 ]
-
-
-def read_slacks(path):
-    slacks = {}
-    for line in open(path):
-        name, direction, setup, hold = line.rstrip("\n").split("\t")
-        slacks[name] = (float(setup), float(hold))
-    return slacks
 
 
 def worst_over(pairs, check):
