@@ -256,30 +256,28 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl flow/corners.tcl flow/settin
 	STEP=detailed ROUTE_GATE=$(ROUTE_GATE) INPUT=$< OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-# Timing ECO on the routed database, timed with its own extraction: Vt
-# recovery, then a hold touch-up. The repair rounds below keep the wires of
-# unchanged nets and route only the nets whose pins changed, and the second
-# repairs what the first round's new wires cost against their global-route
-# estimate.
+# Timing ECO on the routed database: a hold touch-up, which routes the
+# block again when it adds a buffer, then Vt recovery timed on the
+# touched-up database's extraction. The flavors share footprint and pins,
+# so the recovery keeps every wire and that extraction stays exact.
 .PHONY: eco
-eco: $(BUILD)/eco_hold.odb
+eco: $(BUILD)/power.odb
 
 $(BUILD)/eco.spef: $(BUILD)/route.odb flow/eco.tcl flow/settings.tcl
 	STEP=extract INPUT=$< SPEF=$@ $(OPENROAD) -log $(BUILD)/eco_extract.log flow/eco.tcl
 
-# Vt recovery keeps every wire, so the routed database's extraction serves
-# the first round as well
-$(BUILD)/power.odb: $(BUILD)/eco.spef flow/eco.tcl flow/hold_repair.tcl flow/corners.tcl flow/settings.tcl \
+$(BUILD)/eco_hold.odb: $(BUILD)/eco.spef flow/eco.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
-	STEP=power INPUT=$(BUILD)/route.odb SPEF=$< OUTPUT=$@ SDC=constraints/flow.sdc \
-	$(OPENROAD) -log $(BUILD)/power.log flow/eco.tcl
-
-# Hold touch-up on the Vt-recovered database, with the routed database's
-# extraction
-$(BUILD)/eco_hold.odb: $(BUILD)/power.odb $(BUILD)/eco.spef flow/eco.tcl flow/corners.tcl flow/settings.tcl \
-		constraints/func.sdc constraints/flow.sdc
-	STEP=hold INPUT=$(BUILD)/power.odb SPEF=$(BUILD)/eco.spef OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
+	STEP=hold INPUT=$(BUILD)/route.odb SPEF=$< OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
 	$(OPENROAD) -log $(BUILD)/eco_hold.log flow/eco.tcl
+
+$(BUILD)/eco_hold.spef: $(BUILD)/eco_hold.odb flow/eco.tcl flow/settings.tcl
+	STEP=extract INPUT=$< SPEF=$@ $(OPENROAD) -log $(BUILD)/eco_hold_extract.log flow/eco.tcl
+
+$(BUILD)/power.odb: $(BUILD)/eco_hold.spef flow/eco.tcl flow/hold_repair.tcl flow/corners.tcl flow/settings.tcl \
+		constraints/func.sdc constraints/flow.sdc
+	STEP=power INPUT=$(BUILD)/eco_hold.odb SPEF=$< OUTPUT=$@ SDC=constraints/flow.sdc \
+	$(OPENROAD) -log $(BUILD)/power.log flow/eco.tcl
 
 # Two repair rounds, each with its own extraction, for a routed database
 # that misses setup. They are out of the chain since the placement columns:
@@ -289,9 +287,9 @@ $(BUILD)/eco_hold.odb: $(BUILD)/power.odb $(BUILD)/eco.spef flow/eco.tcl flow/co
 .PHONY: eco-rounds
 eco-rounds: $(BUILD)/eco2.odb
 
-$(BUILD)/eco.odb: $(BUILD)/power.odb $(BUILD)/eco.spef flow/eco.tcl flow/hold_repair.tcl flow/corners.tcl flow/settings.tcl \
+$(BUILD)/eco.odb: $(BUILD)/power.odb $(BUILD)/eco_hold.spef flow/eco.tcl flow/hold_repair.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
-	STEP=repair INPUT=$< SPEF=$(BUILD)/eco.spef OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc ROUND=1 \
+	STEP=repair INPUT=$< SPEF=$(BUILD)/eco_hold.spef OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc ROUND=1 \
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
 $(BUILD)/eco2.spef: $(BUILD)/eco.odb flow/eco.tcl flow/settings.tcl
@@ -308,7 +306,7 @@ FINAL := build/flow/final
 finish: $(FINAL)/route_computer.odb
 gds: $(FINAL)/route_computer.gds
 
-$(FINAL)/route_computer.odb: $(BUILD)/eco_hold.odb flow/finish.tcl flow/corners.tcl flow/settings.tcl
+$(FINAL)/route_computer.odb: $(BUILD)/power.odb flow/finish.tcl flow/corners.tcl flow/settings.tcl
 	mkdir -p $(FINAL)
 	INPUT=$< FINAL_DIR=$(FINAL) PICTURE=$(FINAL)/route_computer.png REPORTS=$(BUILD)/reports \
 	SDC=constraints/flow.sdc $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl

@@ -12,8 +12,8 @@ if {$::env(STEP) eq "extract"} {
   exit
 }
 
-# Vt recovery on the routed database, timed with its extraction, ahead of
-# the repair rounds. It runs without the global router: in a session with
+# Vt recovery on the routed database after the hold touch-up, timed with
+# that database's extraction, and ahead of the repair rounds. It runs without the global router: in a session with
 # an incremental global route, the swapped cells' nets were timed with
 # estimates, and a recovery read +18.5 ps there came out of extraction at
 # -48.4 ps. The flavors share footprint and pins, so no wire changes.
@@ -153,9 +153,16 @@ proc route_clean {report} {
   }
 }
 
-# Hold touch-up: delay buffers at the few endpoints that the data reroute
-# left short of hold, with every other wire kept. Inserting buffers needs
-# no trees from the resizer, so the stored guides serve here.
+# Hold touch-up: delay buffers at the few endpoints that detailed routing
+# left short of hold, on the routed database and ahead of the Vt recovery.
+# In a session of its own, detailed_route cannot keep a routed database's
+# wires: on the placement columns it stops with DRT-1231 on a health flop's
+# SE pin even when nothing has changed (run record Release 1.1 builds,
+# section Sixth build). The touch-up therefore takes every signal wire out
+# and routes the block again from the stored guides, with the clock wires
+# kept, and the Vt recovery after it is timed on the new wires' extraction.
+# Inserting buffers needs no trees from the resizer, so the stored guides
+# serve, and the incremental global route gives the new nets theirs.
 if {$::env(STEP) eq "hold"} {
   read_db $::env(INPUT)
   set block [ord::get_db_block]
@@ -189,15 +196,13 @@ if {$::env(STEP) eq "hold"} {
   }
   if {![llength $added]} {
     global_route -end_incremental
+    puts "hold: no endpoint under the margin, the routed database stands"
     file copy -force $::env(INPUT) $::env(OUTPUT)
     exit
   }
 
-  set fresh {}
   foreach inst [$block getInsts] {
-    if {[string match hold_eco_* [$inst getName]]} {
-      lappend fresh $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {![string match hold_eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -208,18 +213,16 @@ if {$::env(STEP) eq "hold"} {
     }
   }
   global_connect
-  foreach inst $fresh {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
   global_route -end_incremental
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  puts "hold: [llength $added] buffers, $removed signal nets routed again from their guides"
   route_eco $::env(REPORTS)/eco_hold_drc.rpt
   route_clean $::env(REPORTS)/eco_hold_drc.rpt
-  puts "hold: [llength $added] buffers"
   write_db $::env(OUTPUT)
   exit
 }
