@@ -42,6 +42,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set buffer_masters [concat $clock_buffers $clock_root_buffer]
 set far_sink_master [[ord::get_db] findMaster $far_sink_buffer]
 set far_groups 0
+set far_leaves_removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -86,7 +87,23 @@ foreach net [$block getNets] {
   puts [format "cts: %s drives %d sinks of %s, spread %.1f x %.1f um" $name [llength $far_sinks] \
     [$net getName] [expr {($x_max - $x_min) / double($dbu)}] [expr {($y_max - $y_min) / double($dbu)}]]
   incr far_groups
+  # A trunk buffer whose sinks all went to the new buffer drives nothing
+  # (three leaves of the SRAM staging clocks on the placement columns) and
+  # goes, with its net, which would otherwise stay without a wire.
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    puts "cts: [$driver_inst getName] left without sinks, removed"
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+    incr far_leaves_removed
+  }
 }
+puts "cts: $far_groups far-sink buffers, $far_leaves_removed trunk buffers left without sinks removed"
 global_connect
 detailed_placement
 
