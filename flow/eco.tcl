@@ -12,6 +12,58 @@ if {$::env(STEP) eq "extract"} {
   exit
 }
 
+# recover_vt checks each swapped cell's own slack while the other swaps of
+# its pass are still being timed, and a path also slows through a swapped
+# cell that only loads it: in the sixth release 1.1 build its 80 ps pass
+# left the setup WNS at 8.7 ps against the 20 ps floor. After the passes,
+# every swapped cell that lies on a path under the floor, or loads a net of
+# one, goes back, until no path is under the floor or none of its cells was
+# swapped. masters maps each instance name to the instance and its master
+# before the recovery. Returns the count of cells put back.
+proc restore_vt_floor {masters floor} {
+  set changed [dict create]
+  dict for {name entry} $masters {
+    lassign $entry inst master
+    if {[$inst getMaster] ne $master} {
+      dict set changed $name $entry
+    }
+  }
+  set restored 0
+  while {[sta::worst_slack -max -corner slow] < $floor} {
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $floor \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        dict set names [get_full_name $cell] 1
+        if {[get_property $pin direction] ne "output"} continue
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+          set cell [get_cells -quiet -of_objects $load]
+          if {$cell ne ""} {
+            dict set names [get_full_name $cell] 1
+          }
+        }
+      }
+    }
+    set back 0
+    foreach name [dict keys $names] {
+      if {![dict exists $changed $name]} continue
+      lassign [dict get $changed $name] inst master
+      $inst swapMaster $master
+      dict unset changed $name
+      incr back
+    }
+    sta::arrivals_invalid
+    puts [format "power: %d cells on paths under the %s ps floor back, setup WNS %.1f ps" \
+      $back $floor [sta::worst_slack -max -corner slow]]
+    if {!$back} break
+    incr restored $back
+  }
+  return $restored
+}
+
 # Vt recovery on the routed database after the hold touch-up, timed with
 # that database's extraction, and ahead of the repair rounds. It runs without the global router: in a session with
 # an incremental global route, the swapped cells' nets were timed with
@@ -31,7 +83,12 @@ if {$::env(STEP) eq "power"} {
   # A swapped cell that leaves a slew the ECO would repair goes back
   set slew_ceiling [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin / 100.0)}]
   puts [format "power: slew ceiling %.1f ps" $slew_ceiling]
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [list $inst [$inst getMaster]]
+  }
   set swapped [recover_vt $eco_vt_thresholds $eco_vt_floor $slew_ceiling]
+  incr swapped -[restore_vt_floor $masters $eco_vt_floor]
   puts [format "power: %d cells to a slower flavor, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     $swapped [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
   write_db $::env(OUTPUT)
