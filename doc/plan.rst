@@ -728,8 +728,13 @@ point. The timing-driven placement and repair put buffers back where wires
 need them. The fifth release 1.1 build, the first with the copy, had
 40,424 cells after placement repair, 43,019 after the tree and 43,486 after
 global-route repair, against the goal of at most 44,000 placed cells. Its
-ECO did not finish, so there is no final count (run record Release 1.1
-builds, section Fifth build).
+ECO did not finish. The sixth build, the first on that flow to reach
+sign-off, placed 43,527 cells: 2,906 buffers that the timing-driven
+placement's repair keeps, 1,645 hold cells from the tree and global-route
+stages, 40 from the hold touch-up, and the tree's 821 buffers among them
+(run record Release 1.1 builds, section Sixth build). Its ECO keeps every
+hold cell, since the rounds that removed the cells which the routed wires
+no longer need are out of the chain.
 
 Floorplan
 ---------
@@ -1050,13 +1055,17 @@ is used only where repair needs it. The project's own script holds SLVT to
 internal power than its LVT twin for logic, 47% less for buffers and
 inverters and 16% less for flops, and the flavors share footprint and pins.
 So the release 1.1 flow moves every data cell with setup slack to spare to
-the next slower flavor on the routed database, ahead of the ECO's repair
-(flow/hold_repair.tcl, ``recover_vt``): cells with at least 200, then 120,
-80 and 60 ps of setup slack at SS, each pass setting back the cells whose
-slack then lies under the ECO's 40 ps margin. The clock tree's buffers and
-gates keep their flavor, since the tree's arrivals were balanced with them.
-No wire changes, so the routed database's extraction times the result
-(runs/eco_kept_wires.rst).
+the next slower flavor on the routed database (flow/hold_repair.tcl,
+``recover_vt``): cells with at least 200, then 120, 80 and 50 ps of setup
+slack at SS, each pass setting back the cells whose slack then lies under
+the 20 ps floor. Since the placement columns it runs last, after the hold
+touch-up, which routes the block again when it adds a buffer, and a final
+step puts back every swapped cell that lies on a path under the floor or
+loads one of its nets (flow/eco.tcl). The clock tree's buffers and gates
+keep their flavor, since the tree's arrivals were balanced with them. No
+wire changes, so the touched-up database's extraction times the result
+(runs/eco_kept_wires.rst; run record Release 1.1 builds, section Sixth
+build).
 
 RTL freeze
 ----------

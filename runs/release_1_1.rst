@@ -12,8 +12,180 @@ builds reuse release 1.0's placement.
 
 The fifth build is the first on the placement columns and the RTL with two
 health copies (run record Placement along the data flow). It met setup by
-29.0 ps on its routed database, but its ECO did not finish, so it has no
-sign-off figures, and the flow on main has not yet completed a build.
+29.0 ps on its routed database, but its ECO did not finish. The sixth build
+is the first of that flow to reach sign-off: every check passes, and so do
+the goals on placed cells, setup and hold, but logic power stays at
+24.25 mW against the goal of 24.0 mW, so its verdict is SIGNOFF OPEN and no
+release is made from it.
+
+Sixth build
+-----------
+
+The first build of the flow on the placement columns that reached
+sign-off. A clone of commit 46989a5 with an empty build folder, started at
+14:54 on 8 threads, built the routed database (``make route``). The stages
+from the tree on were then built again at commit 10221d3 and the ECO's
+power step at commit 87e7d11, in the same clone; no commit between them
+changed an input of synthesis, floorplan or placement, and the stages
+that were kept are those that a fresh clone of commit 772a112 builds. Up
+to the routed database it repeats the fifth build's figures (the flow is
+deterministic at a fixed thread count).
+
+Three faults of the flow stopped it on the way, and each was mended in a
+commit of its own:
+
+- The ECO's detailed route. A trial on the fifth build's routed database,
+  with nothing changed (``read_db``, then ``detailed_route -droute_end_iter
+  2`` on 4 threads), stopped after about 10% of the first pass with the
+  same ``[ERROR DRT-1231] Pin
+  u_config.g_health_copy\[1\].g_word\[15\].value\[5\]$_DFF_P_/SE does not
+  have access point``, so no detailed route in a session of its own can
+  keep this placement's wires. A second trial on the same database, with
+  every signal wire taken out and the clock wires kept, passed that point
+  and was stopped in its second pass (3,011 violations), since the build
+  below ran the same route. Commit b0e51b7 puts the hold touch-up first,
+  on the routed database: when it adds a buffer it takes out every signal
+  wire and routes the block again from the stored guides, with the clock
+  wires kept. The Vt recovery follows, timed on the touched-up database's
+  own extraction, and keeps every wire, so the final database is timed on
+  the wires that the recovery saw. At commit b0e51b7 the touch-up placed
+  72 buffers, its route ended with 0 violations after 30 minutes, and the
+  Vt recovery read +18.9 ps setup and +13.4 ps hold.
+- Three clock buffers without sinks. The tree's far-sink step had moved
+  every sink of three leaves of the SRAM staging clocks
+  (``clkbuf_3_1_0_u_bank_p0.staging_clock``,
+  ``clkbuf_3_2_0_u_bank_p3.staging_clock`` and
+  ``clkbuf_3_3_0_u_bank_p3.staging_clock``) to buffers of their own, and
+  the old leaves stayed, driving nets with one pin and no wire. The flat
+  read-back of the views failed on them (``readback flat slow func: FAIL:
+  parasitics incomplete: Found 3 unannotated drivers.``) and the views
+  stage stopped. Commit 10221d3 removes such a buffer with its net, and the
+  build ran again from the tree (821 clock buffers where there were 824).
+- The Vt recovery under its floor. On the new routed database its 80 ps
+  pass left the setup WNS at 8.7 ps against the 20 ps floor, since each
+  swapped cell's own slack is read while the rest of the pass is still
+  being timed. Sign-off of that database (commit 10221d3, ``make signoff
+  RECORD=--record``) passed every check but the goals, with setup at
+  +8.7 ps against the goal of +9.4 ps and logic power at 24.24 mW
+  (``SIGNOFF OPEN route_computer (not signed off): 27 passed; open:
+  goals``). Commit 87e7d11 puts back every swapped cell on a path under the
+  floor or loading one of its nets: 196 cells, after which the flow read
+  +20.0 ps.
+
+=======================================  ==============  ==============  ==========
+stage                                    setup WNS (SS)  hold WNS (FF)   cells
+=======================================  ==============  ==============  ==========
+placement, after repair                  +0.1 ps         --              40,424
+tree, after repair                       +14.2 ps        +14.5 ps        43,018
+global route, first                      -13.3 ps        +1.5 ps         43,018
+global route, after repair (no           +20.2 ps        +8.9 ps         43,487
+overflow, 595,718 um)
+detailed route (0 violations),           +27.2 ps        +2.5 ps         --
+extracted
+hold touch-up (40 buffers, block         +29.0 ps        +7.6 ps         --
+routed again, 0 violations), extracted
+Vt recovery (33,166 cells slower)        +8.7 ps         +14.6 ps        --
+196 cells back to the floor              +20.0 ps        +14.6 ps        --
+sign-off                                 +20.0 ps         +14.6 ps          43,527
+=======================================  ==============  ==============  ==========
+
+``signoff run signoff/route_computer.toml -j 6 --record`` on the final
+database, in the clone at commit 772a112, ended at 18:58 with the goal on
+logic power open and everything else passed (runs/signoff.csv holds its
+figures)::
+
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail logic_power_mw: 24.249 (at most 24) [open: ...]
+    SIGNOFF OPEN route_computer (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+LVS, routing (0 violations), DRC, equivalence, the gate-level bench, IR
+drop and the mutant bars (29 of 30 and 20 of 20) passed with the rest. So
+did the floorplan check, check-scan, check-xprop, check-vt, the views
+read-back (every port of both models within 1 ps of flat timing, or more
+pessimistic) and the flow's own reports below. check-clocks failed at SS
+only, as its pending row says. The PIN sections of the abstract equal
+release 1.0's (``diff`` of the two LEFs' PIN sections is empty). No
+``--release`` run was made, since the open goal fails it by definition.
+
+The worst setup path is the S4 health lookup of lane 0, from
+``gen_lane[0].u_lane.input_router[1]`` to ``gen_lane[0].u_lane.s4_unhealthy``,
+at +20.0 ps at SS: every S4 lookup now stands at the Vt recovery's floor
+(``make group-paths``: +20.0 to +20.3 ps in the four quads, with 27 to 48 ps
+of wire on 83 to 173 um), so the lookups are no longer the block's weak
+point but the place where the recovery stopped. The worst hold path runs
+inside lane 7, from ``gen_lane[7].u_lane.s4_unhealthy`` to
+``gen_lane[7].u_lane.s4_router[7]``, at +14.6 ps at FF.
+
+Against release 1.0 and the third build:
+
+==========================================  =============  =============  =============  ==============
+figure                                      release 1.0    third build    sixth build    target
+==========================================  =============  =============  =============  ==============
+placed cells (sign-off)                     48,019         42,908         43,527         at most 44,000
+logic power, workload at TT                 26.64 mW       24.30 mW       24.25 mW       at most 24.0 mW
+clock network power                         7.49 mW        6.90 mW        6.83 mW        --
+sequential power                            7.21 mW        7.22 mW        7.51 mW        --
+combinational power                         11.94 mW       10.17 mW       9.91 mW        --
+leakage                                     0.86 mW        0.81 mW        0.80 mW        --
+power on the workload, SRAMs included       65.20 mW       62.85 mW       62.99 mW       --
+setup WNS at SS (sign-off)                  +9.4 ps        +1.8 ps        +20.0 ps       at least +9.4 ps
+hold WNS at FF (sign-off)                   +6.5 ps        +12.1 ps       +14.6 ps       at least +6.5 ps
+skew at SS, flops and SRAM pins             64.9 ps        69.1 ps        55.3 ps        at most 40 ps
+(``check-clocks``)
+skew at FF, flops and SRAM pins             44.3 ps        39.2 ps        33.5 ps        at most 40 ps
+mean flop insertion delay at SS             205.6 ps       197.1 ps       222.3 ps       20% lower
+(``views-clock``)
+mean flop insertion delay at FF             128.0 ps       121.8 ps       139.4 ps       --
+(``views-clock``)
+hold cells (``cell-classes``)               5,674          563            1,685          reported
+cell area (sign-off)                        6,429 um2      6,035 um2      6,357 um2      --
+wire length (sign-off)                      495,749 um     506,113 um     502,311 um     --
+IR drop, VSS / VDD (sign-off)               1.10 / 1.04%   1.10 / 1.00%   1.11 / 1.01%   at most 2%
+SLVT share (``check-vt``)                   5.7%           3.9%           0.8%           at most 28%
+==========================================  =============  =============  =============  ==============
+
+The 512 flops of the second health copy raise the sequential power by
+0.29 mW, and the combinational power is 0.26 mW lower. The clock tree spans the six columns now:
+its mean flop arrival at SS is 25 ps later than the third build's, its
+skew 14 ps lower. The per-class power split of the third build was not
+made for this build.
+
+``make cell-classes`` on the final database (43,527 placed cells):
+
+================================  ============  ============  ============
+class                             release 1.0   third build   sixth build
+================================  ============  ============  ============
+hold (tree, global route)         5,668         563           1,645
+hold touch-up                     6             0             40
+placement buffers kept            --            --            2,906
+rebuffer, split and clone         652           704           570
+wire and slew repair              902           1,014         420
+port buffers                      113           113           113
+clock tree                        896           696           793
+SRAM clock buffers and delays     19            14            9
+far-sink clock buffers            3             3             8
+clock alignment delays            --            41            11
+placed less synthesized logic     12,077        6,966         6,516
+================================  ============  ============  ============
+
+The synthesis buffers (3,761) are removed before placement, and the
+timing-driven placement's repair keeps 2,906 buffers of its own. Of the
+1,685 hold cells, 811 feed only scan inputs (534 between flops on one clock
+leaf, 269 on different leaves, 8 behind the ``scan_in`` ports) and 874
+reach functional pins. The third build's ECO rounds removed the hold cells
+that the routed wires no longer needed (1,724 of them); since those rounds
+are out of the chain, this build keeps every hold cell that the tree and
+global-route stages placed, and the 40 of the touch-up, all on the
+feedback queue's inputs from the ``fb_`` ports, whose flops are clocked
+about 30 ps after the register that the port budgets count from. Hold
+cells draw about 0.3 mW a thousand at TT (third build), so they are where
+the open 0.25 mW of logic power lies nearest.
+
+Times: routed database at 15:45 (51 minutes from the clone); the tree to
+the routed database again in 36 minutes (detailed route 26 minutes), the
+hold touch-up with its route of the whole block 36 minutes, the Vt
+recovery 6 minutes, final database, GDS and views 7 minutes, sign-off
+10 minutes, on 8 threads.
 
 Fifth build
 -----------

@@ -62,4 +62,11 @@ release_1_1, fifth build              global route               22.1      0.0  
 release_1_1, fifth build              detailed route, 0 DRC      29.0      0.0       -3.1         --        0            --
 release_1_1, fifth build              ECO round 1, DRT-1231      --        --        --           --        --           stopped
 release_1_1, RVT tree                 global route               -22.0     -92.6     11.3         0         --           24,985 um2 core, 59.51% used
+release_1_1, trial on fifth build     detailed route, unchanged  --        --        --           --        DRT-1231     stopped at about 10% of pass 1
+release_1_1, sixth build, b0e51b7     ECO, Vt recovery           18.9      0.0       13.4         --        0            views stopped, 3 unannotated
+release_1_1, sixth build              global route               20.2      0.0       8.9          0         --           24,985 um2 core, 59.37% used
+release_1_1, sixth build              detailed route, extracted  27.2      0.0       2.5          --        0            --
+release_1_1, sixth build              hold touch-up, rerouted    29.0      0.0       7.6          --        0            --
+release_1_1, sixth build, 10221d3     sign-off                   8.7       0.0       14.6         0         0            24,985 um2 core, 59.38% used
+release_1_1, sixth build              sign-off                   20.0      0.0       14.6         0         0            24,985 um2 core, 59.38% used
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================

@@ -10,14 +10,14 @@ with full scan.
 
 ![Placed lane quads](doc/placement_quads.png)
 
-The cells of the fifth release 1.1 build's routed database (commit
-bf117f2), drawn by `make placement-groups`, with the six SRAMs in one row
-on the north edge, P0 C0 P1 P2 C1 P3 from west to east. The four lane
-quads lie in columns below their path banks, with one copy of the health
-bitmap between the two quads of each half, and the request parser and
-update unit sit in the strip below the macros, next to their pins.
-doc/route_computer_1_1.png is the routed block of the third build, on
-release 1.0's placement, and doc/route_computer.png release 1.0's.
+The cells of the sixth release 1.1 build's final database (commit 772a112),
+drawn by `make placement-groups`, with the six SRAMs in one row on the
+north edge, P0 C0 P1 P2 C1 P3 from west to east. The four lane quads lie in
+columns below their path banks, with one copy of the health bitmap between
+the two quads of each half, and the request parser and update unit sit in
+the strip below the macros, next to their pins. doc/route_computer_1_1.png
+is the routed block of the third build, on release 1.0's placement, and
+doc/route_computer.png release 1.0's.
 
 ## Status
 
@@ -26,57 +26,47 @@ with an empty build folder, `make signoff RECORD=--record` and then `signoff
 run signoff/route_computer.toml --release` gave `SIGNOFF PASS
 route_computer: 29 passed` (runs/release_1_0.rst).
 
-**Release 1.1 is not made.** The last build of its flow that reached
-sign-off is the third (commit 90c57e5, runs/release_1_1.rst), on release
-1.0's placement and RTL. It met every limit of the specification but
-missed the release's goals for logic power and setup, and the project's
-targets for skew and insertion delay, which stand in signoff/pending with
-their figures. The targets table gives its figures.
-
-Since then the RTL keeps the health bitmap once for each half of the lanes,
-the first placement fences the lane quads, the health copies, the request
-parser and the update unit next to their banks and pins, the synthesis
-buffers go before placement, and the timing models carry margins for the
-derates. The fifth build (commit bf117f2, resumed at 59f1647 after ECO
-fixes) is the first on that flow. It met setup by 29.0 ps at SS on its
-routed database (the third build read -7.0 ps there) and +9.9 ps after the
-Vt recovery, with 43,486 cells after global routing, but its ECO's detailed
-route stops on a pin without access point (DRT-1231) and did not finish.
-So the flow on main has not completed a build, and none of its figures is
-signed off.
+**Release 1.1 is not made.** Its sixth build (commit 772a112,
+runs/release_1_1.rst, section Sixth build) is the first on the placement
+columns and the RTL with two health copies to reach sign-off. It passes
+every check and the goals on placed cells, setup and hold, but draws
+24.25 mW of logic power against the release's goal of 24.0 mW, so sign-off
+ends in `SIGNOFF OPEN route_computer (not signed off): 27 passed; open:
+goals`. The project's targets for skew and insertion delay at SS are
+missed as well. All three stand in signoff/pending with their figures.
 
 ## Targets
 
-Measured figures are from the third release 1.1 build, a fresh clone of
-commit 90c57e5 with an empty build folder under `make signoff
-RECORD=--record` (runs/release_1_1.rst, runs/signoff.csv). Release 1.0's
-figure (commit 8635b6d) stands in brackets where it differs. Both builds
-predate the health copies and the placement columns.
+Measured figures are from the sixth release 1.1 build, made in one clone
+that started with an empty build folder at commit 46989a5 and was brought
+to 772a112, each stage rebuilt when its inputs changed, under `make
+signoff` and `signoff run signoff/route_computer.toml --record`
+(runs/release_1_1.rst, section Sixth build; runs/signoff.csv). Release 1.0's figure (commit
+8635b6d) stands in brackets where it differs.
 
-| target | specification or goal | measured, third release 1.1 build (release 1.0) | check |
+| target | specification or goal | measured, sixth release 1.1 build (release 1.0) | check |
 |---|---|---|---|
-| clock `core_clk` at SS | 889 ps | setup WNS +1.8 ps (+9.4 ps), func and shift, SS, TT and FF | sign-off `slack` |
-| release 1.1 setup goal | at least +9.4 ps | +1.8 ps, missed | sign-off `goals` |
-| hold at SS, TT and FF | 10 ps uncertainty; release 1.1 goal at least +6.5 ps | hold WNS +12.1 ps (+6.5 ps) at FF | sign-off `slack`, `goals` |
-| placed cells | about 50,000 (ceiling 100,000); release 1.1 goal at most 44,000 | 42,908 (48,019); 35,942 with buffers and ties aside (sign-off's count) | sign-off `size`, `goals` |
-| logic power on the workload at TT | release 1.1 goal at most 24.0 mW | 24.30 mW (26.64 mW), missed | sign-off `power`, `goals` |
-| skew at SS over flops and SRAM clock pins | project's 40 ps | 69.1 ps (64.9 ps), missed | `make check-clocks` |
-| mean flop insertion delay at SS | 20% below release 1.0, at most 164.5 ps | 197.1 ps (205.6 ps), missed | `make views-clock` |
+| clock `core_clk` at SS | 889 ps | setup WNS +20.0 ps (+9.4 ps), func and shift, SS, TT and FF | sign-off `slack` |
+| release 1.1 setup goal | at least +9.4 ps | +20.0 ps, met | sign-off `goals` |
+| hold at SS, TT and FF | 10 ps uncertainty; release 1.1 goal at least +6.5 ps | hold WNS +14.6 ps (+6.5 ps) at FF, met | sign-off `slack`, `goals` |
+| placed cells | about 50,000 (ceiling 100,000); release 1.1 goal at most 44,000 | 43,527 (48,019), met; 37,011 with buffers and ties aside (sign-off's count) | sign-off `size`, `goals` |
+| logic power on the workload at TT | release 1.1 goal at most 24.0 mW | 24.25 mW (26.64 mW), missed | sign-off `power`, `goals` |
+| skew at SS over flops and SRAM clock pins | project's 40 ps | 55.3 ps (64.9 ps), missed; 33.5 ps at FF | `make check-clocks` |
+| mean flop insertion delay at SS | 20% below release 1.0, at most 164.5 ps | 222.3 ps (205.6 ps), missed | `make views-clock` |
 | sustained workload | matches the reference model | 3,003 responses compared, 0 mismatches, on the RTL | `make bench-workload` |
 | route rate, one update per 16 cycles | at least 0.875 | 0.8753 | sign-off `goals`, bench `+test=workload` |
 | latency without back-pressure | at most 12 cycles | 12 (10 with no table cycle) | sign-off `goals`, bench `+test=workload` |
-| starting utilization | 56% | 56.05% (55.92% on main, counted after the synthesis buffers are removed) | `make check-floorplan` |
+| starting utilization | 56% | 55.90% (56.05%), counted after the synthesis buffers are removed | `make check-floorplan` |
 | outline, frozen | die area 25,962 to 25,963 um2 | die 131.544 x 197.370 um, core 129.060 x 193.590 um | sign-off `goals` |
-| SLVT share | at most 28% of cells | 3.9% (5.7%) | `make check-vt` |
+| SLVT share | at most 28% of cells | 0.8% (5.7%) | `make check-vt` |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off `routing` |
-| static IR drop | 2% per rail | 1.00% on VDD and 1.10% on VSS (1.04% and 1.10%) | sign-off `ir` |
-| scan | full scan, 8 chains | 8 chains of 598 flops (662 on main) | `make check-scan` |
-| mutants | sign-off's bars | 30 of 30 and 20 of 20 (29 of 30 and 20 of 20 on main) | sign-off `mutants` |
+| static IR drop | 2% per rail | 1.01% on VDD and 1.11% on VSS (1.04% and 1.10%) | sign-off `ir` |
+| scan | full scan, 8 chains | 8 chains of 662 flops (598) | `make check-scan` |
+| mutants | sign-off's bars | 29 of 30 and 20 of 20 (30 of 30 and 20 of 20) | sign-off `mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 
-The bench rows and the main figures in brackets come from CI on commit
-59f1647 and from `signoff run --only lock,design,bench,mutants,coverage`
-on the RTL with the health copies.
+The bench rows come from CI on commit 10221d3, whose RTL and bench are
+those of 772a112.
 
 ## Closed and open
 
@@ -87,11 +77,13 @@ Closed:
   each half of the lanes since the RTL freeze (doc/plan.rst, section RTL
   freeze), and the testbench written from the specification: all 12 runs
   pass with coverage of 100% of lines and branches.
-- The flow from synthesis to detailed routing on the placement columns, with
-  the lane quads under their banks and the S4 health lookups at +29.0 ps or
-  more on the routed database (runs/placement_data_flow.rst).
-- Every sign-off check at the release bars for release 1.0, and every limit
-  of the specification for the third release 1.1 build.
+- The whole flow from synthesis to GDS and hand-off views (flow/), with the
+  lane quads and health copies fenced in columns for the first placement,
+  the hold touch-up routing the block again from its guides, and the Vt
+  recovery held to its floor.
+- Every sign-off check at the release bars for release 1.0, and every check
+  and the goals on placed cells, setup and hold for the sixth release 1.1
+  build.
 - The hand-off views, read back in a two-instance top by `make
   views-readback`, with timing models that read no port more than 1 ps
   better than flat timing with the derates (doc/integration.rst).
@@ -101,17 +93,18 @@ Closed:
   the RTL with the stall and health copies assertions and the replay.
 
 Open:
-- The flow on main: the ECO's detailed route of the fifth build stopped on
-  DRT-1231 at a health flop's SE pin in every incremental route, and the
-  retry that takes out the wires near the pin started from about 21,000
-  violations and did not finish (runs/release_1_1.rst, section Fifth
-  build). No build of main has reached sign-off.
-- Release 1.1 goals and targets (signoff/pending): logic power (24.30 mW
-  against 24.0 in the third build), setup (+1.8 ps against +9.4 ps), skew at
-  SS (69.1 ps against 40 ps) and the insertion-delay cut (197.1 ps against
-  164.5 ps). An RVT tree, which would draw less clock power, came 78 ps
-  later and missed setup at global route by 22.0 ps, so it did not go to
-  main.
+- Release 1.1 goals and targets (signoff/pending): logic power (24.25 mW
+  against 24.0), skew at SS (55.3 ps against 40 ps) and the insertion-delay
+  cut (222.3 ps against 164.5 ps). The 1,685 hold cells are the nearest
+  part of the power miss: the ECO rounds that removed the hold cells which
+  the routed wires no longer need are out of the chain since the placement
+  columns. An SLVT tree met the insertion-delay cut once but drew 1.5 mW
+  more, and an RVT tree, which would draw less, came 78 ps later and missed
+  setup at global route, so the tree stays LVT.
+- The ECO cannot keep a routed database's wires on this placement: a
+  detailed route in a session of its own stops with DRT-1231 on a health
+  flop's SE pin even with nothing changed, so the hold touch-up routes the
+  whole block again (36 minutes).
 - Mutants: one of 30 survives in sign-off's draw on the RTL with the health
   copies, a stuck bit 8 of the register address in the health word decode.
   No bench run writes a register address with bit 8 set. The test that
