@@ -5,17 +5,19 @@ The NIC top carries two instances of ``route_computer``, one for each 400
 Gb/s fabric port. Each is a flat ASAP7 macro with one clock, ``core_clk``,
 and the same GDS, abstract, timing models, parasitics, netlist and SDC serve
 both. These notes give what the top needs to place, power, clock and time
-them. The figures come from the fresh-clone build of the release 1.1 flow
-at commit 90c57e5 (run record Release 1.1 builds, section Third build),
-from its final database and the views that ``make views`` writes from it.
-Release 1.0 stays the signed-off design. Both sign-off runs of this
-build, in ``make signoff`` and with ``--release``, ended in SIGNOFF FAIL,
-because its setup slack (1.8 ps) and logic power (24.3 mW) miss the
-release 1.1 goals of 9.4 ps and 24.0 mW, and because three rows of the
-pending list no longer fail. Its abstract is byte for byte release 1.0's.
-Each figure names the target that made it. The SRAMs' views are typical
-only, so every figure that rests on an SRAM (its power, its clock pin, the
-paths through it) is an estimate.
+them. The figures come from the sixth release 1.1 build (commit 772a112, run
+record Release 1.1 builds, section Sixth build), from its final database and
+the views that ``make views`` writes from it. Its stages up to the routed
+database are those of a fresh build of that commit, and its ECO and later
+stages ran at commit 87e7d11, whose flow is the same. Its sign-off run
+(``signoff run signoff/route_computer.toml``) ended in SIGNOFF OPEN, so the
+build is not signed off, and release 1.0 (commit 8635b6d) stays the
+signed-off design. Every check that applies passed except the goals, where
+the release 1.1 goal on logic power (24.25 mW against 24.0 mW) is open and
+stands in the pending list. Its abstract is byte for byte release 1.0's. Each
+figure names the target that made it. The SRAMs' views are typical only, so
+every figure that rests on an SRAM (its power, its clock pin, the paths
+through it) is an estimate.
 
 Views
 -----
@@ -170,22 +172,23 @@ It lands on the M9 straps from above, through V9 from Pad straps that cross
 them, or with straps of its own placed exactly on the pins, which needs the
 top's M9 pitch and offset to match the table.
 
-On the sustained workload at TT the block draws 62.8 mW (internal 32.3 mW,
-switching 11.7 mW, leakage 0.8 mW, the clock network 6.9 mW, and the six
-SRAMs at the 3 mW each that the specification gives), which is 90 mA at
-0.7 V for each instance (``make signoff``, sign-off's power check, test
-``workload``). Its static drop, with ideal supplies on its six M9 straps of
-each net, is 1.00% on VDD (7.0 mV) and 1.10% on VSS (7.7 mV) (``make
-signoff``, sign-off's IR check). The specification's 2% holds for each rail
-from the top's supply to the cells, and the top's own drop to the block's
-M9 straps adds to the block's. That leaves the top 1.00% (7.0 mV) on VDD
-and 0.90% (6.3 mV) on VSS at each instance.
+On the sustained workload at TT the block draws 63.0 mW (internal 32.5 mW,
+switching 11.7 mW and leakage 0.8 mW, of which the clock network draws
+6.8 mW and the six SRAMs 38.7 mW, sign-off's macro power with the 3 mW
+each that the specification gives counted in), which is 90 mA at 0.7 V
+for each instance (``signoff run``, power check, test ``workload``).
+Its static drop, with ideal supplies on its six M9 straps of each net, is
+1.01% on VDD (7.0 mV) and 1.11% on VSS (7.7 mV) (``signoff run``, IR
+check). The specification's 2% holds for each rail from the top's supply
+to the cells, and the top's own drop to the block's M9 straps adds to the
+block's. That leaves the top 0.99% (7.0 mV) on VDD and 0.89% (6.3 mV) on
+VSS at each instance.
 
 Clock
 -----
 
-``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 12.5
-fF at SS and 13.4 fF at FF (the timing models). The insertion delay below
+``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 14.5
+fF at SS and 15.4 fF at FF (the timing models). The insertion delay below
 runs from an ideal edge at the pin, on the final database with its SPEF,
 one corner a session, without derates (``make views-clock``).
 
@@ -200,26 +203,31 @@ one corner a session, without derates (``make views-clock``).
      - SRAM clk max
      - Skew, all sinks
    * - SS
-     - 174.2
-     - 234.7
-     - 197.1
-     - 157.5
-     - 180.7
-     - 77.2
+     - 204.9
+     - 252.1
+     - 222.3
+     - 190.1
+     - 203.5
+     - 62.0
    * - FF
-     - 105.8
-     - 145.5
-     - 121.8
-     - 101.6
-     - 112.6
-     - 43.9
+     - 128.3
+     - 157.3
+     - 139.4
+     - 119.8
+     - 129.6
+     - 37.4
+
+At SS the flop mean is 25.2 ps later than in the third release 1.1 build
+(197.1 ps), because the tree now spans the six placement columns below the
+banks. The SRAM clock pins arrive 18.8 to 32.2 ps ahead of the flop mean at
+SS and 9.8 to 19.6 ps ahead at FF.
 
 The timing models assume a source latency of 0 and an ideal edge at the
 pin, and fold the insertion delay into every arc. They also give the tree
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` (157.5 and 234.7 ps
-at SS, 101.6 and 145.5 ps at FF, rising edge), and state in their
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` (190.1 and 252.1 ps
+at SS, 119.8 and 157.3 ps at FF, rising edge), and state in their
 ``comment`` the mean register arrival that the port budgets count from
-(197.4 ps at SS, 122.0 ps at FF, from an ideal edge at the pin and without
+(222.7 ps at SS, 139.6 ps at FF, from an ideal edge at the pin and without
 derates). The top balances its own registers at the block's ports to that
 mean, counted from the clock's arrival at the instance's ``core_clk`` pin.
 
@@ -243,13 +251,13 @@ the top keeps the driving cell on ``core_clk``, moves the reference to the
 instance's clock pin and adds the mean register arrival with the derate of
 that side. For ``u_rc0`` at SS, for example::
 
-    set_input_delay  -max [expr {360 + 1.05 * 197.4}] -clock core_clk \
+    set_input_delay  -max [expr {360 + 1.05 * 222.7}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
-    set_input_delay  -min [expr {0.95 * 197.4}] -clock core_clk \
+    set_input_delay  -min [expr {0.95 * 222.7}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
-    set_output_delay -max [expr {400 - 1.05 * 197.4}] -clock core_clk \
+    set_output_delay -max [expr {400 - 1.05 * 222.7}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
-    set_output_delay -min [expr {-0.95 * 197.4}] -clock core_clk \
+    set_output_delay -min [expr {-0.95 * 222.7}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
 
 The top also keeps the 5% cell derate on the models, which scales their
@@ -257,19 +265,19 @@ clock-to-output arcs as the flat run scales the netlist's paths.
 flow/readback_top.tcl writes the top's SDC this way, and in ``shift`` it
 leaves ``scan_en`` free, as the flat run does (Scan and modes).
 
-``write_timing_model`` sets the SDC's derates aside while it times the
-arcs, and it times them from an ideal clock edge. The models that it
-writes read up to 45 ps of setup and 28 ps of hold better than the flat
-netlist at the inputs at SS, and up to 131 ps of hold better at the
-outputs, whose single arc is the latest path. ``make views`` therefore
-times the two-instance top with those models and the netlist flat, in both
-modes and corners, and flow/model_margins.py adds to each port's arcs how
-much better the model read there, the worst of the two modes. An output
-that read better for hold gets a second, earlier clock-to-output arc
-(``sdf_cond : "early"``), which OpenSTA uses for hold only. The margins
-are listed in build/flow/views/model_margins.tsv. ``make views-readback``
-fails wherever a model reads more than 1 ps better than the flat netlist,
-at any port, in either mode or corner.
+``write_timing_model`` sets the SDC's derates aside while it times the arcs,
+and it times them from an ideal clock edge. The models that it writes read
+up to 41 ps of setup (103 ps at ``scan_en``) and 34 ps of hold better than
+the flat netlist at the inputs at SS, and up to 196 ps of hold better at the
+outputs, whose single arc is the latest path. ``make views`` therefore times
+the two-instance top with those models and the netlist flat, in both modes
+and corners, and flow/model_margins.py adds to each port's arcs how much
+better the model read there, the worst of the two modes. An output that read
+better for hold gets a second, earlier clock-to-output arc
+(``sdf_cond : "early"``), which OpenSTA uses for hold only. The margins are
+listed in build/flow/views/model_margins.tsv. ``make views-readback`` fails
+wherever a model reads more than 1 ps better than the flat netlist, at any
+port, in either mode or corner.
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -288,52 +296,52 @@ at any port, in either mode or corner.
      - func
      - 360
      - 502
-     - 204.5
-     - 96.0
-     - 80.6
-     - 79.8
-     - 81.1 / 81.1
-     - 24.3 / 24.3
+     - 230.5
+     - 136.0
+     - 82.2
+     - 99.8
+     - 27.7 / 27.7
+     - 20.6 / 20.6
    * - ``resp_ready``
      - func
      - 400
      - 462
-     - 221.9
-     - 106.8
-     - 114.6
-     - 74.4
-     - 23.5 / 23.5
-     - 29.6 / 29.6
+     - 197.0
+     - 114.7
+     - 86.8
+     - 87.7
+     - 21.0 / 21.0
+     - 32.6 / 32.6
    * - ``fb_*``
      - func
      - 490
      - 372
-     - 93.4
-     - 120.0
-     - 53.3
-     - 84.0
-     - 21.0 / 21.0
-     - 31.9 / 31.9
+     - 64.3
+     - 183.6
+     - 31.7
+     - 114.4
+     - 22.0 / 22.0
+     - 16.8 / 16.8
    * - ``scan_en``
      - shift
      - 2000
      - 7973
-     - 1567.7
-     - 96.3
-     - 1005.8
-     - 69.5
-     - 6188.9 / 6188.9
-     - 34.6 / 34.6
+     - 1740.5
+     - 117.2
+     - 927.4
+     - 87.3
+     - 5988.6 / 5988.6
+     - 33.1 / 33.1
    * - ``scan_in``
      - shift
      - 2000
      - 7973
-     - 22.8
-     - 120.7
-     - -13.5
-     - 86.4
-     - 7734.1 / 7739.2
-     - 17.7 / 25.2
+     - 14.9
+     - 127.5
+     - -21.2
+     - 99.4
+     - 7714.3 / 7721.3
+     - 20.8 / 22.4
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -350,39 +358,37 @@ at any port, in either mode or corner.
      - func
      - 400
      - 462
-     - 629.7 / 442.1
-     - 329.8 / 242.7
-     - 6.4 / 26.7
-     - 105.2 / 112.7
+     - 607.1 / 400.2
+     - 324.5 / 225.0
+     - 56.4 / 73.4
+     - 71.9 / 73.6
    * - ``resp_*``
      - func
      - 360
      - 502
-     - 600.4 / 298.3
-     - 328.2 / 165.7
-     - 77.8 / 97.1
-     - 31.9 / 39.5
+     - 668.8 / 393.9
+     - 363.0 / 218.8
+     - 32.4 / 49.0
+     - 65.6 / 67.3
    * - ``scan_out``
      - shift
      - 2000
      - 7973
-     - 471.7 / 349.0
-     - 254.8 / 191.9
-     - 7684.1 / 7698.6
-     - 56.9 / 56.9
+     - 492.5 / 381.7
+     - 268.1 / 211.4
+     - 7688.9 / 7702.4
+     - 58.5 / 58.5
 
 The clock to output is taken at 4 fF without derate, the late figure the
 largest of the group and the early one the smallest. The flat run gives
-sign-off's figures within 0.1 ps: setup 1.8 ps at SS and hold 12.1 ps at FF
-inside the block, and 26.7 ps of output setup and 89.2 ps of output hold
-at SS at the ports, against sign-off's 26.7 and 89.1 ps.
+sign-off's figures within 0.2 ps: setup 20.0 ps at SS and hold 14.6 ps at
+FF inside the block, and 49.0 ps of output setup and 141.7 ps of output
+hold at SS at the ports, against sign-off's 49.2 and 141.9 ps.
 
 With the margins, no port reads better with the models than flat, in
 either mode or corner. Some ports still read worse, and the table gives the
 largest such pessimism in each group, the worst of the two modes, from
-``make views-readback`` on the third build of the release 1.1 flow (commit
-90c57e5), with its views rewritten by the current flow/views.tcl and
-flow/model_margins.py (run record Timing models with the derates).
+``make views-readback`` on the sixth release 1.1 build.
 
 .. list-table:: Pessimism left, model slack below flat slack (ps)
    :header-rows: 1
@@ -393,24 +399,24 @@ flow/model_margins.py (run record Timing models with the derates).
      - FF setup
      - FF hold
    * - ``req_*`` inputs
-     - 5.1
-     - 2.5
-     - 5.0
-     - 7.6
+     - 7.1
+     - 0.1
+     - 1.6
+     - 1.7
    * - ``resp_ready``
-     - 5.1
-     - 2.5
-     - 5.0
-     - 7.5
+     - 7.0
+     - 0.1
+     - 1.5
+     - 1.7
    * - ``fb_*`` inputs
-     - 5.1
-     - 2.5
-     - 5.0
-     - 7.6
+     - 7.1
+     - 0.1
+     - 1.6
+     - 1.7
    * - ``core_rst_n``
-     - 5.0
+     - 7.0
      - no check
-     - 5.0
+     - 1.6
      - no check
    * - ``scan_en`` (shift)
      - 0.0
@@ -418,40 +424,44 @@ flow/model_margins.py (run record Timing models with the derates).
      - 0.0
      - 0.0
    * - ``scan_in``
-     - 5.1
-     - 2.5
-     - 5.0
-     - 7.6
+     - 7.1
+     - 0.1
+     - 1.6
+     - 1.7
    * - ``req_ready``
-     - 20.3
-     - 2.4
-     - 13.8
-     - 7.5
+     - 17.0
+     - 0.1
+     - 8.8
+     - 1.7
    * - ``resp_*`` outputs
-     - 21.8
-     - 2.5
-     - 15.0
-     - 7.6
+     - 22.7
+     - 0.1
+     - 10.7
+     - 1.7
    * - ``scan_out``
-     - 21.8
-     - 2.5
-     - 15.0
-     - 7.6
+     - 22.8
+     - 0.1
+     - 10.7
+     - 1.7
 
 Most of what is left comes from one model serving both modes. The two SDCs
 count their budgets from different reference registers, so a port's
-difference moves by 2 to 8 ps between ``func`` and ``shift``, and the
-margin takes the larger. At the outputs, setup stays 14 to 22 ps
-pessimistic, because the flat run's reference register arrives later than
-the derated mean that the top uses.
+difference moves by 1.5 to 7 ps between ``func`` and ``shift``, and the
+margin takes the larger. The inputs read within 0.1 ps of flat in ``func``,
+and up to 7.1 ps pessimistic in ``shift``. At the outputs, setup stays 17 to
+23 ps pessimistic at SS and 9 to 11 ps at FF in ``func``, because the flat
+run's reference register arrives later than the derated mean that the top
+uses.
 
 The margins hold for the conditions of the read-back: a BUFx2 on every
 input and on ``core_clk``, which drives both instances, and 4 fF on every
 output. They contain the derates and the difference between the models'
-ideal clock edge and the BUFx2 edge (about 74 ps of slew at the clock pin).
-A top that gives the block's clock pin or inputs slower edges should keep
+ideal clock edge and the BUFx2 edge. That edge had about 74 ps of slew at
+the clock pin in the read-back of release 1.0's views (run record Hand-off
+views read back), and the sixth build's read-back does not report it. A
+top that gives the block's clock pin or inputs slower edges should keep
 a few ps of margin of its own at the inputs, or time the boundary flat.
-``core_rst_n`` carries a margin of 181.8 ps at SS, because its one-period
+``core_rst_n`` carries a margin of 197.6 ps at SS, because its one-period
 bound ignores clock latency (Reset), so a top that times the reset as an
 ordinary synchronous input will find it pessimistic by about that much.
 
@@ -466,7 +476,7 @@ cycles after ``core_rst_n`` rises. A request accepted in the first cycle
 of ``req_ready`` is handled normally. The minimum reset is ``core_rst_n``
 low across two rising edges of ``core_clk``. Both SDCs bound the reset
 input to one period at the synchronizer's clear pins and give it no hold
-check; sign-off's recovery slack there is 259 ps at SS (``make signoff``).
+check; sign-off's recovery slack there is 229 ps at SS (``signoff run``).
 The top may share one reset between the two instances or give each its
 own, and the interface specification, section Reset, gives what a reset
 does at the ports.
@@ -474,16 +484,16 @@ does at the ports.
 Scan and modes
 --------------
 
-Each instance has 8 scan chains of 598 SDFH flops, 4,784 flops in all
+Each instance has 8 scan chains of 662 SDFH flops, 5,296 flops in all
 (``make check-scan`` on the final database). Every flop inverts, because
-SDFH has only an inverted output, and 598 is even, so a bit leaves
+SDFH has only an inverted output, and 662 is even, so a bit leaves
 ``scan_out[c]`` with the polarity it entered ``scan_in[c]``. The two
 reset synchronizer flops and the SRAMs are not on the chains. One load
-takes 598 cycles, 5.98 us at the 100 MHz shift clock. The top can join the
+takes 662 cycles, 6.62 us at the 100 MHz shift clock. The top can join the
 chains of the two instances, ``scan_out[c]`` of one instance to
-``scan_in[c]`` of the other, for 8 chains of 1,196 flops. At FF that hop
-has at least 191.9 ps of clock to output against at most 86.4 ps of hold, so with both pins
-clocked at the same time it needs no hold buffer.
+``scan_in[c]`` of the other, for 8 chains of 1,324 flops. At FF that hop
+has at least 211.4 ps of clock to output against at most 99.4 ps of
+hold, so with both pins clocked at the same time it needs no hold buffer.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -505,17 +515,20 @@ clocked at the same time it needs no hold buffer.
      - 2,000 ps on every port
 
 ``scan_en`` must be low in functional mode. It reaches every scan flop and
-clock gate, and needs 1,567.7 ps of setup at SS before the clock at the
-pin (the model with its margin), so it may change only between shift cycles. The models carry its arcs
-and the top holds it by mode. Both SDCs are written out from the
-constraints that sign-off read, with their budgets counted from one
-register's clock pin (``gen_lane[6].u_lane.s4_congestion[7]`` in
-``func``, and ``u_reset_sync.stage1_n`` in ``shift``, where the gated flops
-have no clock in OpenSTA). They suit the block's netlist. With the
-models, the top counts them from the instance's clock pin as given under
-Port timing. With ``scan_en`` held high, OpenSTA passes no edge through
-the clock gates and leaves 7,667 endpoints unclocked, so in OpenSTA the top
-times shift with ``scan_en`` free, as flow/readback_flat.tcl does.
+clock gate, and needs 1,740.5 ps of setup at SS before the clock at the
+pin (the model with its margin), so it may change only between shift
+cycles. The models carry its arcs and the top holds it by mode. Both SDCs
+are written out from the constraints that sign-off read, with their
+budgets counted from one register's clock pin
+(``gen_lane[4].u_lane.s4_load[5]`` in ``func``, and
+``u_reset_sync.delay_n`` in ``shift``, where the gated flops have no clock
+in OpenSTA). They suit the block's netlist. With the models, the top counts
+them from the instance's clock pin as given under Port timing. With
+``scan_en`` held high, OpenSTA passes no edge through the clock gates and
+leaves endpoints unclocked (7,667 of them in the read-back of release 1.0's
+views, run record Hand-off views read back, a figure not measured on the
+sixth build), so in OpenSTA the top times shift with ``scan_en`` free, as
+flow/readback_flat.tcl does.
 
 Known limits
 ------------
