@@ -181,6 +181,18 @@ about 30 ps after the register that the port budgets count from. Hold
 cells draw about 0.3 mW a thousand at TT (third build), so they are where
 the open 0.25 mW of logic power lies nearest.
 
+A trial on a branch (commit 837a167, not on main) let the hold touch-up
+also remove the hold cells that the routed wires no longer need, with the
+repair rounds' rule (``recover_hold_cells``, 12 ps), on a copy of this
+build's routed database. Its first pass chose 610 cells, and the removal
+stopped the session inside the incremental global route with ``[ERROR
+GRT-0703] No segment was found in the routing that connects to the pin
+position.``: the joined nets keep the routed database's guides, which the
+global router cannot extend. The repair rounds avoid that by taking every
+signal wire aside and routing the block globally anew, which the hold
+touch-up, routing the block again anyway, could do too; that was not
+tried.
+
 Times: routed database at 15:45 (51 minutes from the clone); the tree to
 the routed database again in 36 minutes (detailed route 26 minutes), the
 hold touch-up with its route of the whole block 36 minutes, the Vt

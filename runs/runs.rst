@@ -69,4 +69,5 @@ release_1_1, sixth build              detailed route, extracted  27.2      0.0  
 release_1_1, sixth build              hold touch-up, rerouted    29.0      0.0       7.6          --        0            --
 release_1_1, sixth build, 10221d3     sign-off                   8.7       0.0       14.6         0         0            24,985 um2 core, 59.38% used
 release_1_1, sixth build              sign-off                   20.0      0.0       14.6         0         0            24,985 um2 core, 59.38% used
+release_1_1, hold cells out, 837a167  hold touch-up              27.2      0.0       2.5          --        --           GRT-0703, stopped
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================
