@@ -19,8 +19,20 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-// Gate size that the clock tree stage swaps in
+// Gate sizes that the clock tree stage swaps in (LVT up to the sixth
+// release 1.1 build, SLVT since)
 module ICGx5_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx5_ASAP7_75t_SL (
   input  CLK,
   input  ENA,
   input  SE,

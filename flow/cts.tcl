@@ -31,6 +31,33 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+set buffer_masters [concat $clock_buffers $clock_root_buffer]
+
+# Leaf buffers sized for their registers
+# The builder puts its root master, a BUFx16f, on every leaf. A leaf that
+# drives only registers takes the smallest master of clock_leaf_masters
+# whose register count bound it meets.
+set leaf_counts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $buffer_masters} continue
+  set sinks 0
+  set registers_only 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr sinks
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only || !$sinks} continue
+  foreach {bound master} $clock_leaf_masters {
+    if {$sinks <= $bound} break
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  dict incr leaf_counts $master
+}
+puts "cts: leaf buffers sized: $leaf_counts"
+
 # Trunk buffers that drive registers far away
 # The ungated registers are few, so the builder hangs them straight on
 # second-level buffers up to 60 um off. Routed, such a leaf reached 63.6 ps
@@ -39,7 +66,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # from the trunk buffer's input, so it stands in for the trunk buffer
 # rather than adding a level. Below it, those registers were 25 to 35 ps
 # later than the rest.
-set buffer_masters [concat $clock_buffers $clock_root_buffer]
 set far_sink_master [[ord::get_db] findMaster $far_sink_buffer]
 set far_groups 0
 set far_leaves_removed 0

@@ -56,20 +56,24 @@ set setup_margin 0
 
 # Clock tree
 set clock_wire_layer M5
-# The tree is LVT. In SLVT the registers' clock came 30 ps sooner at SS,
-# but every clock buffer and gate draws about 1.5 times the internal power,
-# and the first release 1.1 build drew 0.3 mW more logic power than 1.0.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The tree is SLVT and its leaves are sized for their registers. With the
+# builder's BUFx16f on every leaf (624 of them, 7.4 flops each on average),
+# the LVT tree drew 6.8 mW of the 24.2 mW of logic power at TT; leaves of
+# BUFx4 and BUFx8 take about 1.8 mW of that off, which pays for the SLVT
+# buffers and gates above them and for their 30 ps less insertion delay.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# Leaf buffer by the number of registers it drives
+set clock_leaf_masters {12 BUFx4_ASAP7_75t_SL 10000 BUFx8_ASAP7_75t_SL}
 set clock_ndr_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 # Gates drive the buffers below their net's root themselves. An ICGx5 has
 # the clock pin of an ICGx1 (2.1 fF, the same internal power).
-set gate_masters {64 ICGx5_ASAP7_75t_L}
+set gate_masters {64 ICGx5_ASAP7_75t_SL}
 # A BUFx2 in front of a clock gate or leaf buffer delays it by about 30 ps at SS
 set clock_align_delay BUFx2_ASAP7_75t_L
 set clock_align_step 30
 set far_sink_distance 45
-set far_sink_buffer BUFx8_ASAP7_75t_L
+set far_sink_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_lead 30
 set macro_clock_delay BUFx2_ASAP7_75t_L
 set macro_clock_step 20
