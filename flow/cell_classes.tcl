@@ -51,6 +51,7 @@ set flow_classes {
   clock_tree {^(clkbuf|delaybuf)_} "clock_tree_synthesis"
   clock_sram {^clock_macro_} "SRAM clock buffers and delays (flow/cts.tcl)"
   clock_far {^far_sinks_[0-9]+$} "far-sink clock buffers (flow/cts.tcl)"
+  clock_leaf {^clock_leaf_} "leaf buffers of gated nets made one level deep (flow/cts.tcl)"
   clock_align {^clock_align_[0-9]+$} "clock alignment delays (flow/cts.tcl)"
 }
 

@@ -28,8 +28,12 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
+# The builder treats the clock gates as macro sinks and clusters them by
+# four by default; clusters of eight save one level of the register tree
+# (36 leaf buffers in place of 65 on the sixth build's placement).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -macro_clustering_size $clock_gate_cluster \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 set buffer_masters [concat $clock_buffers $clock_root_buffer]
 
@@ -57,6 +61,82 @@ foreach inst [$block getInsts] {
   dict incr leaf_counts $master
 }
 puts "cts: leaf buffers sized: $leaf_counts"
+
+# The builder's topmost delay buffers out
+# The builder held every branch back by one or more of its delay buffers
+# (delaybuf_*) to match the deepest gated subtrees. The topmost delay buffer
+# on each register's path goes, so that every path that had one loses one
+# stage; the late groups that had none are taken up the tree below.
+set topmost [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set found {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set upper [$driver getInst]
+    if {[string match delaybuf_* [$upper getName]]} {
+      set found $upper
+    }
+    set iterm [$upper findITerm [expr {[string match ICG* [[$upper getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} break
+  }
+  if {$found ne {}} {
+    dict set topmost [$found getName] $found
+  }
+}
+dict for {name inst} $topmost {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "cts: [dict size $topmost] topmost builder delay buffers removed"
+
+# Trunk buffers, which drive only other buffers, take the root master. The
+# builder sized them for its characterization buffer (BUFx12), and on the
+# sixth release 1.1 build's placement the larger trunk took about 5 ps off
+# every register's clock.
+set trunk_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $buffer_masters} continue
+  set only_buffers 1
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[[$iterm getInst] getMaster] getName] ni $buffer_masters} {
+      set only_buffers 0
+    }
+  }
+  if {$only_buffers && $loads} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    incr trunk_buffers
+  }
+}
+puts "cts: $trunk_buffers trunk buffers made $clock_root_buffer"
+
+# Buffers that drive clock gates take clock_gate_driver: each drives up to
+# eight gates (the builder's macro clustering below), which are far apart.
+set gate_drivers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $buffer_masters} continue
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_driver]
+      incr gate_drivers
+      break
+    }
+  }
+}
+puts "cts: $gate_drivers buffers that drive clock gates made $clock_gate_driver"
 
 # Trunk buffers that drive registers far away
 # The ungated registers are few, so the builder hangs them straight on
@@ -174,6 +254,121 @@ foreach inst [$block getInsts] {
   incr gate_roots
 }
 puts "cts: $gate_roots gated root buffers taken out"
+
+# Gated nets one leaf level deep
+# Under a gate whose registers spread over a bank's width, the builder
+# makes two or three levels of its own (the SRAM staging registers). Those
+# registers were the latest groups, and the builder's delay buffers held
+# every other branch back to them. Such a gate drives one leaf buffer per
+# cluster of registers: the clusters come from halving the registers'
+# bounding box along its longer side until each holds clock_leaf_cluster
+# registers or fewer within clock_leaf_diameter um.
+proc register_clusters {iterms limit diameter} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set dbu [[ord::get_db_block] getDefUnits]
+  if {[llength $iterms] <= $limit && max($span_x, $span_y) <= $diameter * $dbu} {
+    return [list $iterms]
+  }
+  # Split at the middle of the longer side, so that a register far from
+  # the rest gets a leaf of its own; at the median where that leaves one
+  # side empty
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set values [expr {$axis == 1 ? $xs : $ys}]
+  set cut [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point $axis] <= $cut} {
+      lappend low [lindex $point 0]
+    } else {
+      lappend high [lindex $point 0]
+    }
+  }
+  if {![llength $low] || ![llength $high]} {
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+    set high [lmap point [lrange $points $half end] {lindex $point 0}]
+  }
+  return [concat [register_clusters $low $limit $diameter] [register_clusters $high $limit $diameter]]
+}
+set flattened 0
+set flat_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  # Registers below the gate through buffers only, and those buffers
+  set registers {}
+  set tree_buffers {}
+  set deep 0
+  set pending [list [list $gated_net 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] getName] in $buffer_masters} {
+        lappend tree_buffers $load
+        if {$depth >= 1} {
+          set deep 1
+        }
+        lappend pending [list [[$load findITerm Y] getNet] [expr {$depth + 1}]]
+      } else {
+        lappend registers $iterm
+      }
+    }
+  }
+  if {!$deep} continue
+  foreach buffer $tree_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+  }
+  set gate_name [$inst getName]
+  regsub -all {[.\[\]/\\]} $gate_name _ stem
+  set index 0
+  foreach cluster [register_clusters $registers $clock_leaf_cluster $clock_leaf_diameter] {
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $cluster {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    foreach {bound master} $clock_leaf_masters {
+      if {[llength $cluster] <= $bound} break
+    }
+    set name clock_leaf_${stem}_[incr index]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated_net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $cluster {
+      $iterm connect $leaf_net
+    }
+    $leaf setLocation [expr {$x_sum / [llength $cluster]}] [expr {$y_sum / [llength $cluster]}]
+    $leaf setPlacementStatus PLACED
+  }
+  puts [format "cts: %s drives %d leaf buffers for %d registers, in place of %d tree buffers" \
+    $gate_name $index [llength $registers] [llength $tree_buffers]]
+  incr flattened
+  incr flat_leaves $index
+}
+puts "cts: $flattened gated nets made one leaf level deep, $flat_leaves leaf buffers"
+global_connect
 detailed_placement
 
 # Register tree: every buffer reached from core_clk without passing a clock
@@ -288,6 +483,7 @@ set delay_master [[ord::get_db] findMaster $macro_clock_delay]
 set align_master [[ord::get_db] findMaster $clock_align_delay]
 set align_cells 0
 set_propagated_clock [all_clocks]
+set hoisted_groups [dict create]
 for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
   set total 0.0
@@ -315,6 +511,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   # A late group loses the nearest of the builder's delay buffers above it,
   # where that buffer drives nothing else
   set late_delays {}
+  set delayed_groups [dict create]
   dict for {key group_mean} $group_means {
     if {$group_mean <= $mean + $clock_align_step / 2.0} continue
     lassign $key name pin_name
@@ -326,9 +523,60 @@ for {set pass 0} {$pass < 6} {incr pass} {
       set pin_name A
       if {[string match delaybuf_* [$inst getName]] && [[[$inst findITerm Y] getNet] getITermCount] == 2} {
         lappend late_delays [$inst getName]
+        dict set delayed_groups $key 1
         break
       }
       if {[[$inst getMaster] getName] ni $buffer_masters} break
+    }
+  }
+  # A late group with no such delay buffer is brought forward. In the first
+  # pass its gate or leaf buffer moves up one level, fed from the input of
+  # the buffer that drove it; in later passes a late gate's leaves of
+  # clock_late_leaf_from become clock_late_leaf_to. A group moves up once,
+  # since a moved pin loads the net above it and delays the groups there.
+  set hoisted 0
+  set upsized 0
+  dict for {key group_mean} $group_means {
+    if {$group_mean <= $mean + $clock_align_step / 2.0 || [dict exists $delayed_groups $key]} continue
+    lassign $key name pin_name
+    set inst [$block findInst $name]
+    set handle_pin [$inst findITerm $pin_name]
+    if {$pass > 0 && $pin_name eq "CLK"} {
+      set grown 0
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set leaf [$iterm getInst]
+        if {[[$leaf getMaster] getName] eq $clock_late_leaf_from} {
+          $leaf swapMaster [[ord::get_db] findMaster $clock_late_leaf_to]
+          incr grown
+        }
+      }
+      if {$grown} {
+        incr upsized
+        continue
+      }
+    }
+    if {$pass > 0 || [dict exists $hoisted_groups $key]} continue
+    dict set hoisted_groups $key 1
+    set driver [[$handle_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set upper [$driver getInst]
+    if {[[$upper getMaster] getName] ni $buffer_masters || [string match clkbuf_0_* [$upper getName]]} continue
+    set upper_input [[$upper findITerm A] getNet]
+    if {$upper_input eq "NULL"} continue
+    $handle_pin disconnect
+    $handle_pin connect $upper_input
+    incr hoisted
+    set loads 0
+    foreach iterm [[[$upper findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      set output [[$upper findITerm Y] getNet]
+      odb::dbInst_destroy $upper
+      odb::dbNet_destroy $output
     }
   }
   foreach name [lsort -unique $late_delays] {
@@ -348,7 +596,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set spread [lsort -real [dict values $group_means]]
   puts [format "cts: pass %d, register mean %.1f ps, %d groups from %.1f to %.1f ps, %d delays in, %d out" \
     $pass $mean [dict size $group_means] [lindex $spread 0] [lindex $spread end] $inserted [llength [lsort -unique $late_delays]]]
-  incr inserted [llength [lsort -unique $late_delays]]
+  puts "cts: pass $pass, $upsized late gates with larger leaves, $hoisted late groups moved up one level"
+  incr inserted [expr {[llength [lsort -unique $late_delays]] + $hoisted + $upsized}]
   foreach entry $macro_clocks {
     set inst [lindex $entry 0]
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]

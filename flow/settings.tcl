@@ -65,6 +65,16 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 # Leaf buffer by the number of registers it drives
 set clock_leaf_masters {12 BUFx4_ASAP7_75t_SL 10000 BUFx8_ASAP7_75t_SL}
+# Leaves of a gated net that the builder made more than one level deep:
+# at most this many registers within this many um
+set clock_leaf_cluster 8
+set clock_leaf_diameter 20
+# A late gate's leaves grow from one master to the other
+set clock_late_leaf_from BUFx4_ASAP7_75t_SL
+set clock_late_leaf_to BUFx8_ASAP7_75t_SL
+# Clock gates in each of the builder's clusters, and the buffer that drives them
+set clock_gate_cluster 8
+set clock_gate_driver BUFx16f_ASAP7_75t_SL
 set clock_ndr_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 # Gates drive the buffers below their net's root themselves. An ICGx5 has
 # the clock pin of an ICGx1 (2.1 fF, the same internal power).
@@ -74,7 +84,11 @@ set clock_align_delay BUFx2_ASAP7_75t_L
 set clock_align_step 30
 set far_sink_distance 45
 set far_sink_buffer BUFx8_ASAP7_75t_SL
-set macro_clock_lead 30
+# Each SRAM's clock leads the register mean by about 10 ps. With 30 ps, the
+# SRAM pins set the skew's low end (55.3 ps at SS in the sixth release 1.1
+# build against 36.6 ps over the flops), and their inputs kept 28 ps of
+# hold slack at FF with the hold cells that they have.
+set macro_clock_lead 10
 set macro_clock_delay BUFx2_ASAP7_75t_L
 set macro_clock_step 20
 # Global-route wires cost the worst S5 paths about 20 ps against placement
