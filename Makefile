@@ -478,6 +478,15 @@ cell-classes:
 	mkdir -p $(REVIEW)
 	INPUT=$(REVIEW_DB) SYNTH_NETLIST=$(NETLIST) $(REVIEW_OPENROAD) -log $(REVIEW)/cell_classes.log flow/cell_classes.tcl
 
+# Sign-off's per-instance power on the workload, summed by cell class and
+# flavor; -bad reads a table with a value that is not a number and must fail
+.PHONY: power-split power-split-bad
+power-split:
+	python3 flow/power_split.py build/signoff/route_computer/power/instances.tsv
+
+power-split-bad:
+	python3 flow/power_split.py tests/cases/power_split_unparsed.tsv
+
 group-paths:
 	mkdir -p $(REVIEW)
 	INPUT=$(REVIEW_DB) SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc $(REVIEW_OPENROAD) \
