@@ -409,32 +409,47 @@ registers at each edge are kept within the sign-off skew limit of that mean.
 
 The tree is built in flow/cts.tcl. The SRAM clock pins are taken off before
 the tree builder runs, so that it does not build a macro tree of their own.
-The builder then balances the gates (198 in the third build of the release
-1.1 flow, which had one health bitmap) and the 32 ungated flops with LVT
-buffers (BUFx4 to BUFx12, a BUFx16f root). It starts every gated net with a
-root buffer of its own that only repeats the gate's output, so we take that
-root out and let the gate, now an ICGx5, drive the buffers below it. An
-ICGx5 has the ICGx1's clock pin (2.1 fF, the same internal power), so the
-gate, whose clock pin toggles at every edge, costs no more power. That
-removes one stage and 198 buffers from 4,754 of the 4,786 flops. The
-ungated flops then come out about 30 ps late, and each loses one of the
-builder's delay buffers. A register group that is early by more than 15 ps
-gets a BUFx2 in front of its gate or leaf buffer. Each SRAM gets a buffer of
-its own beside the nearest leaf, with BUFx2 delay cells that bring it to 30
-ps ahead of the mean register arrival, so that the early clock takes part of
-the SRAM inputs' hold off the hold buffers.
+The builder then balances the 230 gates, which it clusters by eight, and
+the 32 ungated flops, with SLVT buffers (BUFx4 to BUFx12, a BUFx16f root).
+The flow then reshapes what the builder left, in this order:
 
-An SLVT tree with ICGx5 and ICGx8DC gates in SLVT brought the mean register
-insertion delay at SS down from 205.6 to 159.6 ps, but it drew 26.91 mW of
-logic power against 26.64 for release 1.0, because SLVT clock buffers and
-gates draw about 1.5 to 1.8 times the internal power of LVT ones on every
-edge (runs/release_1_1.rst, section First build). We chose power over
-insertion delay, since the 5% derates on 45 ps of insertion delay come to
-about 4 ps between launch and capture. With the LVT tree the mean flop
-insertion delay at SS is 197.1 ps, 4.1% below release 1.0's, and the skew
-at SS is 69.1 ps over flops and SRAM clock pins and 48.0 ps over the flops
-alone (runs/release_1_1.rst, section Third build).
-runs/tree_scan_hold_recovery.rst gives the trials behind the tree.
+- Leaves. The builder puts its root master, a BUFx16f, on every leaf; in
+  LVT those 624 leaves drew 4.8 mW of the sixth release 1.1 build's 24.25
+  mW of logic power. A leaf that drives only registers becomes a BUFx4 (up
+  to 12 registers) or a BUFx8.
+- Delay buffers. The builder holds every branch back by one or more of its
+  delay buffers to match its deepest gated subtrees; the topmost one on
+  each register's path is taken out, so every path loses a stage.
+- Trunk. Buffers that drive only buffers, and those that drive gates, take
+  the BUFx16f master.
+- Gate roots. The builder starts every gated net with a root buffer of its
+  own that only repeats the gate's output; that root goes, and the gate,
+  now an ICGx5 in SLVT, drives the buffers below it. An ICGx5 has the
+  ICGx1's clock pin (2.1 fF), so the gate, whose clock pin toggles at every
+  edge, costs no more power.
+- Deep gated nets. A gated net that the builder made more than one level
+  deep (an SRAM staging gate, whose registers lie in two rows 70 um apart)
+  gets one level of leaves, one for each cluster of at most 8 registers
+  within 20 um.
+- Alignment. A register group (the registers behind one gate or leaf
+  buffer) that is early by more than 15 ps gets a BUFx2 in front of its
+  gate or leaf buffer. A late group loses a delay buffer above it that
+  drives nothing else; failing that, it moves up one level in the first
+  pass, and in later passes its gate's BUFx4 leaves become BUFx8.
+- SRAMs. Each SRAM gets a buffer of its own beside the nearest leaf, with
+  BUFx2 delay cells that bring it to about 10 ps ahead of the mean register
+  arrival; the early clock takes part of the SRAM inputs' hold off the
+  hold buffers.
+
+SLVT clock buffers and gates draw about 1.5 to 1.8 times the internal power
+of LVT ones on every edge, so the first release 1.1 build's SLVT tree, with
+BUFx16f leaves, drew more logic power than release 1.0. With leaves sized
+for their registers the SLVT tree draws less than the LVT one did (run
+record Clock tree with sized leaves, an SLVT trunk and one stage fewer,
+which gives the trials behind these steps; the run record Clock tree, scan
+order and hold cells for release 1.1 gives the earlier ones). The figures
+that the tree reaches on the final database are in the run record Release
+1.1 builds.
 
 The specification gives no skew figure, so the clock check (``make
 check-clocks``) applies the project's own limits at SS and FF. The skew over
@@ -1049,8 +1064,8 @@ drops about 0.4 mV, and the via stack from M2 to M5 (about 46 ohm) about 0.5 mV.
 The rails and their vias thus use about 1 mV of the 14 mV, and the rest is left
 to the straps. The drop on each rail is to be measured by the sign-off IR run.
 
-Synthesis maps to LVT first, so flops and clock buffers are LVT, and SLVT
-is used only where repair needs it. The project's own script holds SLVT to
+Synthesis maps to LVT first, so flops are LVT, and SLVT is used only where
+repair needs it and in the clock tree (section Clocking). The project's own script holds SLVT to
 28% of cells. In the kit's TT Liberty an RVT cell draws about 24% less
 internal power than its LVT twin for logic, 47% less for buffers and
 inverters and 16% less for flops, and the flavors share footprint and pins.

@@ -37,6 +37,17 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 set buffer_masters [concat $clock_buffers $clock_root_buffer]
 
+# Masters of the cells that a clock buffer drives
+proc load_masters {inst} {
+  set masters {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend masters [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return $masters
+}
+
 # Leaf buffers sized for their registers
 # The builder puts its root master, a BUFx16f, on every leaf. A leaf that
 # drives only registers takes the smallest master of clock_leaf_masters
@@ -44,23 +55,29 @@ set buffer_masters [concat $clock_buffers $clock_root_buffer]
 set leaf_counts [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $buffer_masters} continue
-  set sinks 0
-  set registers_only 1
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr sinks
-    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      set registers_only 0
-    }
-  }
-  if {!$registers_only || !$sinks} continue
+  set loads [load_masters $inst]
+  if {![llength $loads] || [llength [lsearch -all -inline -not -glob $loads SDF*]]} continue
   foreach {bound master} $clock_leaf_masters {
-    if {$sinks <= $bound} break
+    if {[llength $loads] <= $bound} break
   }
   $inst swapMaster [[ord::get_db] findMaster $master]
   dict incr leaf_counts $master
 }
 puts "cts: leaf buffers sized: $leaf_counts"
+
+# A buffer taken out of the tree: its loads move to its input net
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 
 # The builder's topmost delay buffers out
 # The builder held every branch back by one or more of its delay buffers
@@ -87,16 +104,7 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name inst} $topmost {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  bypass_buffer $inst
 }
 puts "cts: [dict size $topmost] topmost builder delay buffers removed"
 
@@ -107,16 +115,14 @@ puts "cts: [dict size $topmost] topmost builder delay buffers removed"
 set trunk_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $buffer_masters} continue
-  set only_buffers 1
-  set loads 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    if {[[[$iterm getInst] getMaster] getName] ni $buffer_masters} {
-      set only_buffers 0
+  set loads [load_masters $inst]
+  set others 0
+  foreach master $loads {
+    if {$master ni $buffer_masters} {
+      incr others
     }
   }
-  if {$only_buffers && $loads} {
+  if {[llength $loads] && !$others} {
     $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
     incr trunk_buffers
   }
@@ -580,17 +586,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
   }
   foreach name [lsort -unique $late_delays] {
-    set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    bypass_buffer [$block findInst $name]
   }
 
   set spread [lsort -real [dict values $group_means]]
