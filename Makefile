@@ -311,6 +311,11 @@ $(FINAL)/route_computer.odb: $(BUILD)/power.odb flow/finish.tcl flow/corners.tcl
 	INPUT=$< FINAL_DIR=$(FINAL) PICTURE=$(FINAL)/route_computer.png REPORTS=$(BUILD)/reports \
 	SDC=constraints/flow.sdc $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
+# The routed block's picture in doc/: the final stage's picture at half size, in 64 colors
+.PHONY: layout-picture
+layout-picture: $(FINAL)/route_computer.odb
+	convert $(FINAL)/route_computer.png -resize 50% -colors 64 PNG8:doc/route_computer_1_1.png
+
 # The layer map's LEF paths count from the DEF's folder, so the technology
 # file is written there.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -456,8 +456,11 @@ check-clocks``) applies the project's own limits at SS and FF. The skew over
 every flop and SRAM clock pin must be at most 40 ps, and each SRAM clock pin
 must lie within 44.5 ps (a twentieth of the period) of the mean flop
 arrival. Release 1.0 allowed 88.9 ps of skew, a tenth of the period, and
-read 64.9 ps at SS and 44.3 ps at FF. The release 1.1 flow misses the 40 ps
-at SS, partly because the SRAM pins lead the flops by design.
+read 64.9 ps at SS and 44.3 ps at FF. Release 1.1 reads 34.7 ps at SS and
+26.3 ps at FF, with its SRAM pins within 18.6 and 11.6 ps of the flop mean,
+and a mean flop insertion delay at SS of 161.5 ps (``make views-clock``),
+21% below release 1.0's 205.6 ps (run record Release 1.1 builds, section
+Release build).
 
 Reset
 -----
@@ -744,12 +747,14 @@ need them. The fifth release 1.1 build, the first with the copy, had
 40,424 cells after placement repair, 43,019 after the tree and 43,486 after
 global-route repair, against the goal of at most 44,000 placed cells. Its
 ECO did not finish. The sixth build, the first on that flow to reach
-sign-off, placed 43,527 cells: 2,906 buffers that the timing-driven
-placement's repair keeps, 1,645 hold cells from the tree and global-route
-stages, 40 from the hold touch-up, and the tree's 821 buffers among them
-(run record Release 1.1 builds, section Sixth build). Its ECO keeps every
-hold cell, since the rounds that removed the cells which the routed wires
-no longer need are out of the chain.
+sign-off, placed 43,527 cells, with the tree's 821 buffers among them.
+Release 1.1, whose tree has sized leaves and one stage fewer, placed
+43,316: 2,906 buffers that the timing-driven placement's repair keeps,
+1,644 hold cells from the tree and global-route stages, 7 from the hold
+touch-up, and the tree's 764 buffers among them (run record Release 1.1
+builds, sections Sixth build and Release build). Its ECO keeps every hold
+cell, since the rounds that removed the cells which the routed wires no
+longer need are out of the chain.
 
 Floorplan
 ---------
@@ -1079,8 +1084,8 @@ step puts back every swapped cell that lies on a path under the floor or
 loads one of its nets (flow/eco.tcl). The clock tree's buffers and gates
 keep their flavor, since the tree's arrivals were balanced with them. No
 wire changes, so the touched-up database's extraction times the result
-(runs/eco_kept_wires.rst; run record Release 1.1 builds, section Sixth
-build).
+(runs/eco_kept_wires.rst; run record Release 1.1 builds, sections Sixth
+build and Release build: 33,189 cells moved in release 1.1).
 
 RTL freeze
 ----------

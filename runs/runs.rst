@@ -70,4 +70,13 @@ release_1_1, sixth build              hold touch-up, rerouted    29.0      0.0  
 release_1_1, sixth build, 10221d3     sign-off                   8.7       0.0       14.6         0         0            24,985 um2 core, 59.38% used
 release_1_1, sixth build              sign-off                   20.0      0.0       14.6         0         0            24,985 um2 core, 59.38% used
 release_1_1, hold cells out, 837a167  hold touch-up              27.2      0.0       2.5          --        --           GRT-0703, stopped
+tree_slvt_leaves, A                   clock tree                 15.1      0.0       14.6         --        --           24,985 um2 core, 58.60% used
+tree_slvt_leaves, P                   clock tree                 14.8      0.0       14.5         --        --           24,985 um2 core, 58.55% used
+release_1_1, 1414f37                  global route               35.7      0.0       4.3          0         --           24,985 um2 core, 58.78% used
+release_1_1, 1414f37                  detailed route, stopped    --        --        --           --        0            stopped after the route
+release_1_1, release build            clock tree                 14.8      0.0       14.5         --        --           24,985 um2 core, 58.55% used
+release_1_1, release build            global route               36.9      0.0       10.4         0         --           24,985 um2 core, 58.73% used
+release_1_1, release build            detailed route, extracted  35.3      0.0       1.1          --        0            --
+release_1_1, release build            hold touch-up, rerouted    32.9      0.0       7.3          --        0            --
+release_1_1, release build            sign-off, release          19.7      0.0       12.3         0         0            24,985 um2 core, 58.73% used
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================
