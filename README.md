@@ -24,17 +24,18 @@ routed block (`make layout-picture`), and doc/route_computer.png release
 **Release 1.1, commit 995f13d, is the signed-off design.** In a fresh clone
 with an empty build folder, `make signoff RECORD=--record` and then `signoff
 run signoff/route_computer.toml --release` gave `SIGNOFF PASS
-route_computer: 29 passed` (runs/release_1_1.rst, section Release build).
+route_computer: 29 passed` (run record Release 1.1 builds, section Release build).
 It meets every limit of the specification, the four goals of the release
 and the project's targets for skew and insertion delay at SS, and
-signoff/pending is empty. Release 1.0 (commit 8635b6d, runs/release_1_0.rst)
+signoff/pending is empty. Release 1.0 (commit 8635b6d, run record Release 1.0)
 is the one before it.
 
 ## Targets
 
 Measured figures are from the release 1.1 build of commit 995f13d (`make
 signoff RECORD=--record`, then `signoff run signoff/route_computer.toml
---release`; runs/release_1_1.rst, section Release build; runs/signoff.csv).
+--release`; run record Release 1.1 builds, section Release build; the
+recorded figures in runs/signoff.csv).
 Release 1.0's figure (commit 8635b6d) stands in brackets where it differs.
 
 | target | specification or goal | measured, release 1.1 (release 1.0) | check |
@@ -69,8 +70,8 @@ Closed:
 - The interface specification, the reference model and the plan, with
   three reviews and the tests that cover their findings (doc/).
 - The RTL at full size (`LANES` = 16), with the health bitmap kept once for
-  each half of the lanes since the RTL freeze (doc/plan.rst, section RTL
-  freeze), and the testbench written from the specification: all 12 runs
+  each half of the lanes since the RTL freeze (Route computer design,
+  section RTL freeze), and the testbench written from the specification: all 12 runs
   pass with coverage of 100% of lines and branches.
 - The whole flow from synthesis to GDS and hand-off views (flow/), with the
   lane quads and health copies fenced in columns for the first placement,
@@ -81,7 +82,8 @@ Closed:
   and the project's skew and insertion-delay targets.
 - The hand-off views, read back in a two-instance top by `make
   views-readback`, with timing models that read no port more than 1 ps
-  better than flat timing with the derates (doc/integration.rst).
+  better than flat timing with the derates (Route computer integration,
+  in doc/).
 - CI (`make ci`): model tests, the lock, design, bench, mutants and
   coverage checks, the flow through placement with the floorplan and scan
   check, the early sign-off of the placed database, and the bench runs on
