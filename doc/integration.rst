@@ -5,19 +5,17 @@ The NIC top carries two instances of ``route_computer``, one for each 400
 Gb/s fabric port. Each is a flat ASAP7 macro with one clock, ``core_clk``,
 and the same GDS, abstract, timing models, parasitics, netlist and SDC serve
 both. These notes give what the top needs to place, power, clock and time
-them. The figures come from the sixth release 1.1 build (commit 772a112, run
-record Release 1.1 builds, section Sixth build), from its final database and
-the views that ``make views`` writes from it. Its stages up to the routed
-database are those of a fresh build of that commit, and its ECO and later
-stages ran at commit 87e7d11, whose flow is the same. Its sign-off run
-(``signoff run signoff/route_computer.toml``) ended in SIGNOFF OPEN, so the
-build is not signed off, and release 1.0 (commit 8635b6d) stays the
-signed-off design. Every check that applies passed except the goals, where
-the release 1.1 goal on logic power (24.25 mW against 24.0 mW) is open and
-stands in the pending list. Its abstract is byte for byte release 1.0's. Each
-figure names the target that made it. The SRAMs' views are typical only, so
-every figure that rests on an SRAM (its power, its clock pin, the paths
-through it) is an estimate.
+them. The figures come from release 1.1 (commit 995f13d, run record Release
+1.1 builds, section Release build), from its final database and the views
+that ``make views`` writes from it. That build started with a fresh clone
+and an empty build folder and ran on 8 threads from 20:11 to 22:01 UTC on
+2026-12-26, first ``make signoff RECORD=--record`` and then ``signoff run
+signoff/route_computer.toml --release``, which ended in ``SIGNOFF PASS
+route_computer: 29 passed``. Release 1.1 is the signed-off design, and
+release 1.0 (commit 8635b6d) is the one before it. The abstract of release
+1.1 is byte for byte release 1.0's. Each figure names the target that made
+it. The SRAMs' views are typical only, so every figure that rests on an
+SRAM (its power, its clock pin, the paths through it) is an estimate.
 
 Views
 -----
@@ -172,23 +170,27 @@ It lands on the M9 straps from above, through V9 from Pad straps that cross
 them, or with straps of its own placed exactly on the pins, which needs the
 top's M9 pitch and offset to match the table.
 
-On the sustained workload at TT the block draws 63.0 mW (internal 32.5 mW,
-switching 11.7 mW and leakage 0.8 mW, of which the clock network draws
-6.8 mW and the six SRAMs 38.7 mW, sign-off's macro power with the 3 mW
-each that the specification gives counted in), which is 90 mA at 0.7 V
-for each instance (``signoff run``, power check, test ``workload``).
-Its static drop, with ideal supplies on its six M9 straps of each net, is
-1.01% on VDD (7.0 mV) and 1.11% on VSS (7.7 mV) (``signoff run``, IR
-check). The specification's 2% holds for each rail from the top's supply
-to the cells, and the top's own drop to the block's M9 straps adds to the
-block's. That leaves the top 0.99% (7.0 mV) on VDD and 0.89% (6.3 mV) on
-VSS at each instance.
+On the sustained workload at TT the block draws 60.72 mW, which is 87 mA at
+0.7 V for each instance (``signoff run``, power check, test ``workload``).
+The six SRAMs take 38.75 mW of it, sign-off's macro power with the 3 mW
+each that the specification gives counted in. The logic takes the other
+21.97 mW: 4.68 mW in the clock network, 7.49 mW in the registers and
+9.81 mW in the combinational cells. These figures include leakage, which
+comes to 0.82 mW for the whole block.
+
+The block's static drop, with ideal supplies on its six M9 straps of each
+net, is 1.01% on VDD (7.04 mV) and 1.11% on VSS (7.75 mV), both worst at
+the SRAM of bank P3 (``u_bank_p3.u_ram.u_ram``) in the north-east corner
+(``signoff run``, IR check). The specification's 2% holds for each rail
+from the top's supply to the cells, and the top's own drop to the block's
+M9 straps adds to the block's. That leaves the top 0.99% (6.96 mV) on VDD
+and 0.89% (6.25 mV) on VSS at each instance.
 
 Clock
 -----
 
-``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 14.5
-fF at SS and 15.4 fF at FF (the timing models). The insertion delay below
+``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 15.9
+fF at SS and 16.9 fF at FF (the timing models). The insertion delay below
 runs from an ideal edge at the pin, on the final database with its SPEF,
 one corner a session, without derates (``make views-clock``).
 
@@ -203,31 +205,43 @@ one corner a session, without derates (``make views-clock``).
      - SRAM clk max
      - Skew, all sinks
    * - SS
-     - 204.9
-     - 252.1
-     - 222.3
-     - 190.1
-     - 203.5
-     - 62.0
+     - 140.8
+     - 183.0
+     - 161.5
+     - 139.1
+     - 166.6
+     - 43.9
    * - FF
-     - 128.3
-     - 157.3
-     - 139.4
-     - 119.8
-     - 129.6
-     - 37.4
+     - 97.9
+     - 129.3
+     - 114.2
+     - 100.2
+     - 116.0
+     - 31.4
 
-At SS the flop mean is 25.2 ps later than in the third release 1.1 build
-(197.1 ps), because the tree now spans the six placement columns below the
-banks. The SRAM clock pins arrive 18.8 to 32.2 ps ahead of the flop mean at
-SS and 9.8 to 19.6 ps ahead at FF.
+At SS the flop mean is 44.1 ps (21%) below release 1.0's 205.6 ps (run
+record Hand-off views read back). The tree is built of SLVT buffers, with a
+BUFx16f trunk and leaf buffers sized for their registers (BUFx4 or BUFx8),
+and the tree builder's topmost delay buffer on each register's path is
+taken out, so every register's clock passes one stage fewer (Route computer
+design, section Clocking). Each SRAM clock is set to lead the flop mean by
+about 10 ps. The six SRAM pins arrive 7.2 ps ahead of the flop mean on
+average at SS, the earliest 22.4 ps ahead and the latest 5.1 ps behind it,
+and at FF 5.1 ps ahead on average, from 14.0 ps ahead to 1.8 ps behind.
+
+The project's clock check (``make check-clocks``) keeps the SDC's BUFx2 on
+``core_clk`` and reads later arrivals than the table, with a flop mean of
+214.9 ps at SS and 137.2 ps at FF. It reads a skew of 34.7 ps at SS and
+26.3 ps at FF over every flop and SRAM clock pin, against the project's
+limit of 40 ps, with every SRAM clock pin within 18.6 ps (SS) and 11.6 ps
+(FF) of the flop mean.
 
 The timing models assume a source latency of 0 and an ideal edge at the
 pin, and fold the insertion delay into every arc. They also give the tree
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` (190.1 and 252.1 ps
-at SS, 119.8 and 157.3 ps at FF, rising edge), and state in their
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` (139.1 and 183.0 ps
+at SS, 97.9 and 129.3 ps at FF, rising edge), and state in their
 ``comment`` the mean register arrival that the port budgets count from
-(222.7 ps at SS, 139.6 ps at FF, from an ideal edge at the pin and without
+(161.8 ps at SS, 114.4 ps at FF, from an ideal edge at the pin and without
 derates). The top balances its own registers at the block's ports to that
 mean, counted from the clock's arrival at the instance's ``core_clk`` pin.
 
@@ -251,13 +265,13 @@ the top keeps the driving cell on ``core_clk``, moves the reference to the
 instance's clock pin and adds the mean register arrival with the derate of
 that side. For ``u_rc0`` at SS, for example::
 
-    set_input_delay  -max [expr {360 + 1.05 * 222.7}] -clock core_clk \
+    set_input_delay  -max [expr {360 + 1.05 * 161.8}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
-    set_input_delay  -min [expr {0.95 * 222.7}] -clock core_clk \
+    set_input_delay  -min [expr {0.95 * 161.8}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
-    set_output_delay -max [expr {400 - 1.05 * 222.7}] -clock core_clk \
+    set_output_delay -max [expr {400 - 1.05 * 161.8}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
-    set_output_delay -min [expr {-0.95 * 222.7}] -clock core_clk \
+    set_output_delay -min [expr {-0.95 * 161.8}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
 
 The top also keeps the 5% cell derate on the models, which scales their
@@ -267,12 +281,13 @@ leaves ``scan_en`` free, as the flat run does (Scan and modes).
 
 ``write_timing_model`` sets the SDC's derates aside while it times the arcs,
 and it times them from an ideal clock edge. The models that it writes read
-up to 41 ps of setup (103 ps at ``scan_en``) and 34 ps of hold better than
-the flat netlist at the inputs at SS, and up to 196 ps of hold better at the
-outputs, whose single arc is the latest path. ``make views`` therefore times
-the two-instance top with those models and the netlist flat, in both modes
-and corners, and flow/model_margins.py adds to each port's arcs how much
-better the model read there, the worst of the two modes. An output that read
+up to 35.4 ps of setup (99.5 ps at ``scan_en``) and 23.5 ps of hold better
+than the flat netlist at the inputs at SS, and up to 192.5 ps of hold better
+at the outputs, whose single arc is the latest path. ``make views``
+therefore times the two-instance top with those models and the netlist
+flat, in both modes and corners, and flow/model_margins.py adds to each
+port's arcs how much better the model read there, the worst of the two
+modes. An output that read
 better for hold gets a second, earlier clock-to-output arc
 (``sdf_cond : "early"``), which OpenSTA uses for hold only. The margins are
 listed in build/flow/views/model_margins.tsv. ``make views-readback`` fails
@@ -296,52 +311,52 @@ port, in either mode or corner.
      - func
      - 360
      - 502
-     - 230.5
-     - 136.0
-     - 82.2
-     - 99.8
-     - 27.7 / 27.7
-     - 20.6 / 20.6
+     - 266.7
+     - 71.0
+     - 96.2
+     - 79.0
+     - 54.5 / 54.5
+     - 17.1 / 17.5
    * - ``resp_ready``
      - func
      - 400
      - 462
-     - 197.0
-     - 114.7
-     - 86.8
-     - 87.7
-     - 21.0 / 21.0
-     - 32.6 / 32.6
+     - 261.0
+     - 48.0
+     - 103.7
+     - 57.1
+     - 20.3 / 20.3
+     - 38.9 / 39.3
    * - ``fb_*``
      - func
      - 490
      - 372
-     - 64.3
-     - 183.6
-     - 31.7
-     - 114.4
-     - 22.0 / 22.0
-     - 16.8 / 16.8
+     - 134.9
+     - 121.3
+     - 57.9
+     - 92.7
+     - 22.6 / 22.6
+     - 16.6 / 16.9
    * - ``scan_en``
      - shift
      - 2000
      - 7973
-     - 1740.5
-     - 117.2
-     - 927.4
-     - 87.3
-     - 5988.6 / 5988.6
-     - 33.1 / 33.1
+     - 1777.6
+     - 43.8
+     - 935.2
+     - 62.1
+     - 6014.7 / 6014.7
+     - 34.0 / 34.0
    * - ``scan_in``
      - shift
      - 2000
      - 7973
-     - 14.9
-     - 127.5
-     - -21.2
-     - 99.4
-     - 7714.3 / 7721.3
-     - 20.8 / 22.4
+     - 57.1
+     - 74.1
+     - -6.1
+     - 83.8
+     - 7735.1 / 7739.6
+     - 12.4 / 12.4
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -358,37 +373,38 @@ port, in either mode or corner.
      - func
      - 400
      - 462
-     - 607.1 / 400.2
-     - 324.5 / 225.0
-     - 56.4 / 73.4
-     - 71.9 / 73.6
+     - 544.8 / 337.7
+     - 294.4 / 197.5
+     - 57.8 / 76.1
+     - 69.6 / 69.6
    * - ``resp_*``
      - func
      - 360
      - 502
-     - 668.8 / 393.9
-     - 363.0 / 218.8
-     - 32.4 / 49.0
-     - 65.6 / 67.3
+     - 595.0 / 336.2
+     - 329.7 / 199.9
+     - 46.1 / 62.1
+     - 71.7 / 71.7
    * - ``scan_out``
      - shift
      - 2000
      - 7973
-     - 492.5 / 381.7
-     - 268.1 / 211.4
-     - 7688.9 / 7702.4
-     - 58.5 / 58.5
+     - 449.5 / 307.8
+     - 249.5 / 189.0
+     - 7670.1 / 7687.5
+     - 61.2 / 61.6
 
 The clock to output is taken at 4 fF without derate, the late figure the
-largest of the group and the early one the smallest. The flat run gives
-sign-off's figures within 0.2 ps: setup 20.0 ps at SS and hold 14.6 ps at
-FF inside the block, and 49.0 ps of output setup and 141.7 ps of output
-hold at SS at the ports, against sign-off's 49.2 and 141.9 ps.
+largest of the group and the early one the smallest. The flat run comes
+within 1 ps of sign-off's figures. It reads 20.0 ps of setup at SS and
+12.3 ps of hold at FF at the registers, against sign-off's 19.7 and 12.3
+ps, and 62.1 ps of output setup and 130.2 ps of output hold at SS at the
+ports, against sign-off's 62.8 and 131.1 ps.
 
 With the margins, no port reads better with the models than flat, in
 either mode or corner. Some ports still read worse, and the table gives the
 largest such pessimism in each group, the worst of the two modes, from
-``make views-readback`` on the sixth release 1.1 build.
+``make views-readback`` on release 1.1.
 
 .. list-table:: Pessimism left, model slack below flat slack (ps)
    :header-rows: 1
@@ -399,24 +415,24 @@ largest such pessimism in each group, the worst of the two modes, from
      - FF setup
      - FF hold
    * - ``req_*`` inputs
-     - 7.1
-     - 0.1
-     - 1.6
-     - 1.7
+     - 4.5
+     - 1.0
+     - 3.9
+     - 0.4
    * - ``resp_ready``
-     - 7.0
-     - 0.1
-     - 1.5
-     - 1.7
+     - 4.5
+     - 0.9
+     - 3.8
+     - 0.4
    * - ``fb_*`` inputs
-     - 7.1
-     - 0.1
-     - 1.6
-     - 1.7
+     - 4.5
+     - 1.0
+     - 3.8
+     - 0.4
    * - ``core_rst_n``
-     - 7.0
+     - 4.5
      - no check
-     - 1.6
+     - 3.8
      - no check
    * - ``scan_en`` (shift)
      - 0.0
@@ -424,44 +440,44 @@ largest such pessimism in each group, the worst of the two modes, from
      - 0.0
      - 0.0
    * - ``scan_in``
-     - 7.1
-     - 0.1
-     - 1.6
-     - 1.7
+     - 4.5
+     - 1.0
+     - 3.9
+     - 0.4
    * - ``req_ready``
-     - 17.0
-     - 0.1
-     - 8.8
-     - 1.7
+     - 18.3
+     - 1.0
+     - 9.4
+     - 0.4
    * - ``resp_*`` outputs
-     - 22.7
-     - 0.1
-     - 10.7
-     - 1.7
+     - 21.0
+     - 1.0
+     - 10.1
+     - 0.4
    * - ``scan_out``
-     - 22.8
-     - 0.1
-     - 10.7
-     - 1.7
+     - 21.9
+     - 1.0
+     - 10.4
+     - 0.4
 
 Most of what is left comes from one model serving both modes. The two SDCs
 count their budgets from different reference registers, so a port's
-difference moves by 1.5 to 7 ps between ``func`` and ``shift``, and the
-margin takes the larger. The inputs read within 0.1 ps of flat in ``func``,
-and up to 7.1 ps pessimistic in ``shift``. At the outputs, setup stays 17 to
-23 ps pessimistic at SS and 9 to 11 ps at FF in ``func``, because the flat
-run's reference register arrives later than the derated mean that the top
-uses.
+difference moves by 0.3 to 4.5 ps between ``func`` and ``shift``, and the
+margin takes the larger. The inputs read within 0.4 ps of flat in ``func``,
+and up to 4.5 ps pessimistic in ``shift``. At the outputs, setup stays 16.0
+to 21.9 ps pessimistic at SS and 9.4 to 10.4 ps at FF in ``func``, because
+the flat run's reference register arrives later than the derated mean that
+the top uses.
 
 The margins hold for the conditions of the read-back: a BUFx2 on every
 input and on ``core_clk``, which drives both instances, and 4 fF on every
 output. They contain the derates and the difference between the models'
 ideal clock edge and the BUFx2 edge. That edge had about 74 ps of slew at
 the clock pin in the read-back of release 1.0's views (run record Hand-off
-views read back), and the sixth build's read-back does not report it. A
+views read back), and the read-back of release 1.1 does not report it. A
 top that gives the block's clock pin or inputs slower edges should keep
 a few ps of margin of its own at the inputs, or time the boundary flat.
-``core_rst_n`` carries a margin of 197.6 ps at SS, because its one-period
+``core_rst_n`` carries a margin of 130.2 ps at SS, because its one-period
 bound ignores clock latency (Reset), so a top that times the reset as an
 ordinary synchronous input will find it pessimistic by about that much.
 
@@ -476,7 +492,7 @@ cycles after ``core_rst_n`` rises. A request accepted in the first cycle
 of ``req_ready`` is handled normally. The minimum reset is ``core_rst_n``
 low across two rising edges of ``core_clk``. Both SDCs bound the reset
 input to one period at the synchronizer's clear pins and give it no hold
-check; sign-off's recovery slack there is 229 ps at SS (``signoff run``).
+check; sign-off's recovery slack there is 296 ps at SS (``signoff run``).
 The top may share one reset between the two instances or give each its
 own, and the interface specification, section Reset, gives what a reset
 does at the ports.
@@ -492,7 +508,7 @@ reset synchronizer flops and the SRAMs are not on the chains. One load
 takes 662 cycles, 6.62 us at the 100 MHz shift clock. The top can join the
 chains of the two instances, ``scan_out[c]`` of one instance to
 ``scan_in[c]`` of the other, for 8 chains of 1,324 flops. At FF that hop
-has at least 211.4 ps of clock to output against at most 99.4 ps of
+has at least 189.0 ps of clock to output against at most 83.8 ps of
 hold, so with both pins clocked at the same time it needs no hold buffer.
 
 .. list-table:: Modes
@@ -515,19 +531,19 @@ hold, so with both pins clocked at the same time it needs no hold buffer.
      - 2,000 ps on every port
 
 ``scan_en`` must be low in functional mode. It reaches every scan flop and
-clock gate, and needs 1,740.5 ps of setup at SS before the clock at the
+clock gate, and needs 1,777.6 ps of setup at SS before the clock at the
 pin (the model with its margin), so it may change only between shift
 cycles. The models carry its arcs and the top holds it by mode. Both SDCs
 are written out from the constraints that sign-off read, with their
 budgets counted from one register's clock pin
-(``gen_lane[4].u_lane.s4_load[5]`` in ``func``, and
-``u_reset_sync.delay_n`` in ``shift``, where the gated flops have no clock
+(``gen_lane[9].u_lane.s4_router[8]`` in ``func``, and
+``u_reset_sync.stage2_n`` in ``shift``, where the gated flops have no clock
 in OpenSTA). They suit the block's netlist. With the models, the top counts
 them from the instance's clock pin as given under Port timing. With
 ``scan_en`` held high, OpenSTA passes no edge through the clock gates and
 leaves endpoints unclocked (7,667 of them in the read-back of release 1.0's
-views, run record Hand-off views read back, a figure not measured on the
-sixth build), so in OpenSTA the top times shift with ``scan_en`` free, as
+views, run record Hand-off views read back, a figure not measured on
+release 1.1), so in OpenSTA the top times shift with ``scan_en`` free, as
 flow/readback_flat.tcl does.
 
 Known limits

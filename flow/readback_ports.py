@@ -227,14 +227,17 @@ for corner in CORNERS:
             row += [f"{hold[2]:.1f}", f"{hold[3]:.1f}", f"{hold[0]:.1f}", hold[1]] if hold else ["-", "-", "-", "-"]
             comparison.append(row)
             over = max(setup[0], hold[0] if hold else setup[0])
-            hold_text = (f"hold {hold[0]:+.1f} ps ({hold[1]}, model {hold[2]:.1f} / flat {hold[3]:.1f})"
+            # The port named is the one whose model slack lies furthest above
+            # its flat slack; the slacks are the group's worst, which may be
+            # another port's.
+            hold_text = (f"hold {hold[0]:+.1f} ps at {hold[1]} (group's worst: model {hold[2]:.1f} / flat {hold[3]:.1f})"
                          if hold else "no hold check")
             verdict(over <= TOLERANCE,
-                    f"model against flat: {corner} {mode} {label}: model over flat, worst port: "
-                    f"setup {setup[0]:+.1f} ps ({setup[1]}, model {setup[2]:.1f} / flat {setup[3]:.1f}), {hold_text}")
+                    f"model against flat: {corner} {mode} {label}: most model over flat: "
+                    f"setup {setup[0]:+.1f} ps at {setup[1]} (group's worst: model {setup[2]:.1f} / flat {setup[3]:.1f}), {hold_text}")
 with open(f"{out_dir}/model_against_flat.tsv", "w") as table:
-    table.write("corner\tmode\tgroup\tsetup_top\tsetup_flat\tsetup_model_over_flat\tsetup_port"
-                "\thold_top\thold_flat\thold_model_over_flat\thold_port\n")
+    table.write("corner\tmode\tgroup\tsetup_top_worst\tsetup_flat_worst\tsetup_most_model_over_flat\tsetup_port"
+                "\thold_top_worst\thold_flat_worst\thold_most_model_over_flat\thold_port\n")
     for row in comparison:
         table.write("\t".join(row) + "\n")
 
