@@ -465,9 +465,10 @@ count their budgets from different reference registers, so a port's
 difference moves by 0.3 to 4.5 ps between ``func`` and ``shift``, and the
 margin takes the larger. The inputs read within 0.4 ps of flat in ``func``,
 and up to 4.5 ps pessimistic in ``shift``. At the outputs, setup stays 16.0
-to 21.9 ps pessimistic at SS and 9.4 to 10.4 ps at FF in ``func``, because
-the flat run's reference register arrives later than the derated mean that
-the top uses.
+to 21.9 ps pessimistic at SS and 9.4 to 10.4 ps at FF in ``func``. The
+reason given for the earlier builds, that the flat run's reference register
+arrives later than the derated mean that the top uses, was not measured
+again on release 1.1, whose reference registers differ.
 
 The margins hold for the conditions of the read-back: a BUFx2 on every
 input and on ``core_clk``, which drives both instances, and 4 fF on every
