@@ -10,6 +10,7 @@ module rc_table_sequencer
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
+  input  logic        table_enable,
 
   input  logic        s1_valid,
   input  logic [1:0]  s1_op,
@@ -136,13 +137,13 @@ module rc_table_sequencer
     end
   end
 
-  // macro enables, none while in reset
+  // macro enables, none while in reset or until a reset after a shift
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      path_enable[bank] = ~reset & (lookup_grant | (write_grant & is_path & (s1_path_bank == 2'(bank))) | (table_write & pending_path & (pending_path_bank == 2'(bank))));
+      path_enable[bank] = table_enable & (lookup_grant | (write_grant & is_path & (s1_path_bank == 2'(bank))) | (table_write & pending_path & (pending_path_bank == 2'(bank))));
     end
     for (int bank = 0; bank < 2; bank++) begin
-      congestion_enable[bank] = ~reset & (lookup_grant | (write_grant & ~is_path & (s1_congestion_bank == 1'(bank))) | (table_write & ~pending_path & (pending_congestion_bank == 1'(bank))) | (update_grant & (update_head_bank == 1'(bank))) | (update_write & (update_bank == 1'(bank))));
+      congestion_enable[bank] = table_enable & (lookup_grant | (write_grant & ~is_path & (s1_congestion_bank == 1'(bank))) | (table_write & ~pending_path & (pending_congestion_bank == 1'(bank))) | (update_grant & (update_head_bank == 1'(bank))) | (update_write & (update_bank == 1'(bank))));
     end
   end
 

@@ -37,6 +37,7 @@ module route_computer
   localparam int QUADS = (LANES + 3) / 4;
 
   logic         port_enable;
+  logic         table_enable;
   logic         reset;
 
   // S1
@@ -127,8 +128,10 @@ module route_computer
   rc_reset_sync u_reset_sync (
     .clk(core_clk),
     .rst_n_async(core_rst_n),
+    .scan_en(scan_en),
     .port_enable(port_enable),
-    .reset(reset)
+    .reset(reset),
+    .table_enable(table_enable)
   );
 
   // request port and S1
@@ -156,6 +159,7 @@ module route_computer
     .clk(core_clk),
     .reset(reset),
     .scan_en(scan_en),
+    .table_enable(table_enable),
     .s1_valid(s1_valid),
     .s1_op(s1_op),
     .s1_dest(s1_dest),
