@@ -488,10 +488,11 @@ Reset
 ``core_rst_n`` is asynchronous and active low. It clears a two-flop
 synchronizer at once, so ``req_ready`` and ``resp_valid`` fall as soon as it
 falls and no feedback sample is taken while it is low. The release passes
-the synchronizer and two more flops, and ``req_ready`` rises within 6
-cycles after ``core_rst_n`` rises. A request accepted in the first cycle
-of ``req_ready`` is handled normally. The minimum reset is ``core_rst_n``
-low across two rising edges of ``core_clk``. Both SDCs bound the reset
+the synchronizer and two more flops, and ``req_ready`` rises at the fourth
+or fifth rising edge of ``core_clk`` after ``core_rst_n`` rises. A request
+accepted in the first cycle of ``req_ready`` is handled normally. The
+minimum reset is ``core_rst_n`` low across two rising edges of
+``core_clk``. Both SDCs bound the reset
 input to one period at the synchronizer's clear pins and give it no hold
 check; sign-off's recovery slack there is 296 ps at SS (``signoff run``).
 The top may share one reset between the two instances or give each its
@@ -505,12 +506,20 @@ Each instance has 8 scan chains of 662 SDFH flops, 5,296 flops in all
 (``make check-scan`` on the final database). Every flop inverts, because
 SDFH has only an inverted output, and 662 is even, so a bit leaves
 ``scan_out[c]`` with the polarity it entered ``scan_in[c]``. The two
-reset synchronizer flops and the SRAMs are not on the chains. One load
-takes 662 cycles, 6.62 us at the 100 MHz shift clock. The top can join the
-chains of the two instances, ``scan_out[c]`` of one instance to
-``scan_in[c]`` of the other, for 8 chains of 1,324 flops. At FF that hop
-has at least 189.0 ps of clock to output against at most 83.8 ps of
-hold, so with both pins clocked at the same time it needs no hold buffer.
+reset synchronizer flops, the table enable flop and the SRAMs are not on
+the chains. One load takes 662 cycles, 6.62 us at the 100 MHz shift clock.
+The top can join the chains of the two instances, ``scan_out[c]`` of one
+instance to ``scan_in[c]`` of the other, for 8 chains of 1,324 flops. At FF
+that hop has at least 189.0 ps of clock to output against at most 83.8 ps
+of hold, so with both pins clocked at the same time it needs no hold
+buffer.
+
+The SRAM enables are low while ``scan_en`` is high and stay low until an
+edge at which the block reset holds, so the tables keep their contents
+through a shift and the reset after it. That reset counts only rising
+edges of ``core_clk`` at which ``scan_en`` is low. After a shift the top
+must hold ``core_rst_n`` low across two such edges, and it may lower
+``core_rst_n`` before, with or after ``scan_en``.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -560,8 +569,12 @@ These are given in full in the Route computer interface.
 * A feedback sample that arrives while eight samples wait is dropped and
   never seen. No sample is dropped while at most eight arrive in any 32
   consecutive cycles, and the NIC sends at most one every 16 cycles.
-  Samples faster than one every three cycles hold back routes and table
-  writes for as long as the burst lasts.
+* A table write needs two free table cycles in a row, and the cycle between
+  an update's read and write is not one. A write that meets an update
+  therefore also loses that cycle, and samples arriving one every three
+  cycles or faster hold back table writes, and the requests behind them,
+  until the feedback queue is empty. No other cycle of acceptance is lost
+  without back-pressure.
 * The block holds up to three finished responses after ``resp_ready``
   falls and keeps later routes in its pipeline, so no response is lost or
   repeated. A receiver may wait for ``resp_valid`` before it raises

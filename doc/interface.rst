@@ -305,21 +305,28 @@ Cycle 0 is the cycle that ends with the edge at which a request is accepted.
    * - longest update delay, ``D``
      - 32 cycles
 
+Back-pressure is an edge at which a presented response is not taken. The
+latency figures apply to a route with no such edge from 14 cycles before its
+acceptance until its response is presented, so ``resp_ready`` low while no
+response is presented does not count.
+
 The response fields other than ``resp_valid`` are meaningful only while
 ``resp_valid`` is high, and may be unknown at other times.
 
-Feedback updates take the table before requests. Samples arriving faster than
-one every three cycles can therefore hold back routes and table writes for as
-long as the burst lasts, and samples beyond the queue are dropped. The NIC
-sends at most one sample every 16 cycles.
+Feedback updates take the table before requests, and samples beyond the queue
+are dropped. The NIC sends at most one sample every 16 cycles.
 
 A route is answered even while ``resp_ready`` is low, as long as the block can
 hold the response, so a receiver may wait for ``resp_valid`` before it raises
 ``resp_ready``. The block holds up to three finished responses at the port and
 keeps later routes in its pipeline, and ``req_ready`` falls once the pipeline
-and the input buffer are full. No response is lost or repeated. A lost cycle
-of acceptance comes only from the two table cycles of a write or an update, or
-from back-pressure.
+and the input buffer are full. No response is lost or repeated.
+
+A table write needs two free table cycles in a row, and the cycle between an
+update's read and write is not one. A write that meets an update therefore
+also loses that cycle, and samples arriving one every three cycles or faster
+hold back table writes, and the requests behind them, until the feedback
+queue is empty. No other cycle of acceptance is lost without back-pressure.
 
 Order of operations
 -------------------
@@ -388,13 +395,19 @@ across two rising edges of ``core_clk``.
   ``req_ready`` is high. From that cycle on every sample is taken.
 * Every request, response and sample in flight is discarded. A table write
   accepted before ``core_rst_n`` falls, or an update of a sample taken before
-  it, is either made whole or not made at all, and which is free. No other
-  table entry changes, so the tables otherwise keep their contents.
+  it, is either made whole or not made at all, and which is free. This holds
+  only for operations still in flight. A kept sample taken D or more cycles
+  before the fall, and a table write followed by a route whose response was
+  presented before the fall, are always made. Writes are made in acceptance
+  order and updates in arrival order, so of those in flight, the ones made
+  are the earliest of each. No other table entry changes, so the tables
+  otherwise keep their contents.
 * Registers take their reset values. A register write accepted before
   ``core_rst_n`` falls is never seen after the reset, however close to the
   fall it was accepted.
-* ``req_ready`` rises within 6 cycles after ``core_rst_n`` rises. A request
-  accepted in the first cycle of ``req_ready`` is handled normally.
+* ``req_ready`` rises at the fourth or fifth rising edge of ``core_clk`` after
+  ``core_rst_n`` rises. A request accepted in the first cycle of ``req_ready``
+  is handled normally.
 
 Scan
 ----
@@ -405,4 +418,11 @@ the scan flop has only an inverted output. ``scan_en`` must be low in
 functional mode. The scan chains are stitched after synthesis, so the RTL ties
 ``scan_out`` low. A shift leaves every register in an arbitrary state, the
 copies of the stall and health registers included, so functional traffic
-after a shift must start with a reset (section Reset).
+after a shift must start with a reset (section Reset). That reset counts only
+rising edges at which ``scan_en`` is low, so ``core_rst_n`` must be low across
+two such edges. It may fall before ``scan_en`` falls, with it or later.
+
+The SRAMs are not on the chains and keep their contents through a shift. Their
+enables are low while ``scan_en`` is high and stay low until an edge at which
+the block reset holds, so a shift followed by the reset above leaves both
+tables as they were written.

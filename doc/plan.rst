@@ -498,10 +498,7 @@ behind it is in reset.
      - first plain flop high
    * - 4
      -
-     - block reset released, port enable high
-   * - 5
-     -
-     - ``req_ready`` high
+     - block reset released, port enable and ``req_ready`` high
 
 Asserting the block reset at an edge is what protects the tables. The SRAM
 enables are forced low while the block reset is high, so a write or update
@@ -510,6 +507,15 @@ edge came before is complete. An asynchronous assertion could instead clear the
 address and data registers in the middle of a write cycle. The two plain flops,
 rather than one, resolve the asynchronous change of the synchronizer before
 the reset fans out.
+
+A shift leaves the sequencer's flops, and the two plain reset flops, in any
+state, so in the edges after a shift the sequencer could write before the
+block reset holds. A third flop off the chains therefore also gates the SRAM
+enables. ``scan_en`` clears it asynchronously, and it is set at an edge where
+the block reset holds, which is also the edge that clears the sequencer. The
+SRAMs thus see no enable from the first shift edge until the block reset has
+been applied, and the tables keep their contents through a shift and the reset
+after it.
 
 The minimum reset is two rising edges of ``core_clk`` with ``core_rst_n`` low.
 The block reset is then high at four edges or more. One edge would be enough,
@@ -520,8 +526,9 @@ Scan
 ----
 
 Full scan uses 8 chains of SDFH flops. SDFH has only an inverted output, so
-each chain inverts at every flop. The two synchronizer flops with
-asynchronous clear are kept off the chains, and the SRAMs are not scanned.
+each chain inverts at every flop. The two synchronizer flops and the table
+enable flop (section Reset) have an asynchronous clear and are kept off the
+chains, and the SRAMs are not scanned.
 The 5,296 scan flops make 8 chains of 662, and one load takes about 7 us at
 100 MHz. The chain length follows from the flop count, so no script holds
 it.
