@@ -126,7 +126,7 @@ ci-model:
 ci-signoff:
 	signoff run signoff/route_computer.toml --only lock,design,bench,mutants,coverage
 
-ci-flow: place check-floorplan early
+ci-flow: place check-scan-tables check-floorplan early
 
 # Bench runs outside sign-off, in Verilator with our own clock gate and SRAM
 # models. bench-rtl repeats sign-off's bench runs on the RTL with the stall
@@ -522,9 +522,10 @@ group-paths-bad:
 	INPUT=$(REVIEW_DB) SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc BREAK=tests/cases/group_paths_lane16.tcl \
 	  $(REVIEW_OPENROAD) -log $(REVIEW)/group_paths_bad.log flow/group_paths.tcl
 
-# Own checks: scan shift, four-state reset, Vt mix and clock tree. Each reads
-# the newest database that exists and never builds one. The -bad targets run
-# a check on a broken input from tests/cases and must fail.
+# Own checks: scan shift, tables across a shift, four-state reset, Vt mix and
+# clock tree. Each reads the newest database that exists and never builds
+# one. The -bad targets run a check on a broken input from tests/cases and
+# must fail.
 CHECKS := build/checks
 CHECK_OPENROAD := openroad -exit -no_init -threads 1
 CHECK_TIMEOUT := timeout 900
@@ -537,11 +538,11 @@ CHECK_MODELS := checks/icg_model.v checks/fakeram_model.v
 XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ASAP7_SS_LIBS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*))
 
-.PHONY: own-checks check-scan check-xprop check-vt check-clocks
-.PHONY: check-scan-bad check-xprop-bad check-vt-bad check-clocks-bad
+.PHONY: own-checks check-scan check-scan-tables check-xprop check-vt check-clocks
+.PHONY: check-scan-bad check-scan-tables-bad check-xprop-bad check-vt-bad check-clocks-bad
 own-checks:
 	@mkdir -p $(CHECKS)
-	@status=0; for check in check-scan check-xprop check-vt check-clocks; do \
+	@status=0; for check in check-scan check-scan-tables check-xprop check-vt check-clocks; do \
 	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
 	    echo "$$check: pass"; \
 	  else \
@@ -554,26 +555,40 @@ $(CHECKS)/cells.v:
 	mkdir -p $(@D)
 	yosys -q -l $(CHECKS)/cells.log -p "$(foreach lib,$(ASAP7_SS_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-# Scan shift through every chain of the netlist written from the database,
-# or of SCAN_NETLIST when given. The chains are compared with the record
-# that placement wrote, or, from the tree on, with the reordered one.
-SCAN_RECORD = $(if $(filter $(BUILD)/place.odb,$(SCAN_DB)),$(BUILD)/scan_chains.txt,$(BUILD)/scan_chains_tree.txt)
-define scan_shift
-	test -f $(2) || { echo "scan_shift: FAIL, no input $(2)"; exit 1; }
+# Gate-level runs of a scan testbench (checks/NAME_tb.sv) on the netlist
+# written from the database, or on SCAN_NETLIST when given. The chains are
+# traced and compared with the record that placement wrote beside the
+# database, or, from the tree on, with the reordered one. Folder, input,
+# break script, stitch record, testbench NAME; passes on the line NAME: PASS.
+SCAN_RECORD = $(if $(filter %/place.odb,$(SCAN_DB)),$(dir $(SCAN_DB))scan_chains.txt,$(BUILD)/scan_chains_tree.txt)
+define scan_sim
+	test -f $(2) || { echo "$(5): FAIL, no input $(2)"; exit 1; }
 	mkdir -p $(1)
-	$(if $(filter %.v,$(2)),cp $(2) $(1)/netlist.v,INPUT=$(2) OUTPUT=$(1)/netlist.v BREAK=$(3) $(CHECK_OPENROAD) -log $(1)/netlist.log checks/write_netlist.tcl > /dev/null)
-	test -f $(4) || { echo "scan_shift: FAIL, no stitch record $(4)"; exit 1; }
+	$(if $(filter %.v,$(2)),cp $(2) $(1)/netlist.v,INPUT=$(2) OUTPUT=$(1)/netlist.v BREAK=$(3) \
+	  $(CHECK_OPENROAD) -log $(1)/netlist.log checks/write_netlist.tcl > $(1)/netlist.out 2>&1 || \
+	  { grep -E '^(Error|ERROR)' $(1)/netlist.out; echo "$(5): FAIL, no netlist"; exit 1; })
+	test -f $(4) || { echo "$(5): FAIL, no stitch record $(4)"; exit 1; }
 	python3 checks/scan_chains.py $(1)/netlist.v $(1)/chains.args $(4)
-	iverilog -g2012 -o $(1)/shift.vvp -s scan_shift_tb checks/scan_shift_tb.sv $(CHECKS)/cells.v $(CHECK_MODELS) $(1)/netlist.v
-	$(CHECK_TIMEOUT) vvp -n $(1)/shift.vvp $$(cat $(1)/chains.args) | tee $(1)/shift.log
-	grep -q '^scan_shift: PASS' $(1)/shift.log
+	iverilog -g2012 -o $(1)/$(5).vvp -s $(5)_tb checks/$(5)_tb.sv $(CHECKS)/cells.v $(CHECK_MODELS) $(1)/netlist.v \
+	  > $(1)/compile.log 2>&1 || { grep -i error $(1)/compile.log | head; echo "$(5): FAIL, Icarus cannot build the testbench"; exit 1; }
+	$(CHECK_TIMEOUT) vvp -n $(1)/$(5).vvp $$(cat $(1)/chains.args) | tee $(1)/$(5).log
+	grep -q '^$(5): PASS' $(1)/$(5).log
 endef
 
 check-scan: $(CHECKS)/cells.v
-	$(call scan_shift,$(CHECKS)/scan,$(or $(SCAN_NETLIST),$(SCAN_DB)),,$(SCAN_RECORD))
+	$(call scan_sim,$(CHECKS)/scan,$(or $(SCAN_NETLIST),$(SCAN_DB)),,$(SCAN_RECORD),scan_shift)
 
 check-scan-bad: $(CHECKS)/cells.v
-	$(call scan_shift,$(CHECKS)/scan_bad,$(SCAN_DB),tests/cases/scan_enable_tied_low.tcl,$(SCAN_RECORD))
+	$(call scan_sim,$(CHECKS)/scan_bad,$(SCAN_DB),tests/cases/scan_enable_tied_low.tcl,$(SCAN_RECORD),scan_shift)
+
+# Table contents across scan shifts, each ended by a reset that holds across
+# two edges with scan_en low. The -bad run ties the table_armed flop's output
+# at its armed value, so that the block reset alone gates the SRAM enables.
+check-scan-tables: $(CHECKS)/cells.v
+	$(call scan_sim,$(CHECKS)/scan_tables,$(or $(SCAN_NETLIST),$(SCAN_DB)),,$(SCAN_RECORD),scan_tables)
+
+check-scan-tables-bad: $(CHECKS)/cells.v
+	$(call scan_sim,$(CHECKS)/scan_tables_bad,$(SCAN_DB),tests/cases/table_armed_tied.tcl,$(SCAN_RECORD),scan_tables)
 
 # Four-state reset run of the RTL in Icarus
 define xprop
