@@ -30,25 +30,8 @@ proc restore_vt_floor {masters floor} {
   }
   set restored 0
   while {[sta::worst_slack -max -corner slow] < $floor} {
-    set names [dict create]
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $floor \
-        -group_path_count 2000 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} continue
-        dict set names [get_full_name $cell] 1
-        if {[get_property $pin direction] ne "output"} continue
-        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-          set cell [get_cells -quiet -of_objects $load]
-          if {$cell ne ""} {
-            dict set names [get_full_name $cell] 1
-          }
-        }
-      }
-    }
     set back 0
-    foreach name [dict keys $names] {
+    foreach name [dict keys [cells_on_paths max slow $floor 1]] {
       if {![dict exists $changed $name]} continue
       lassign [dict get $changed $name] inst master
       $inst swapMaster $master
@@ -80,6 +63,8 @@ if {$::env(STEP) eq "power"} {
   source $::env(FLOW_DIR)/hold_repair.tcl
   puts [format "power: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+  set faster [speed_up_vt $eco_vt_floor $eco_hold_margin]
+  puts [format "power: %d cells to a faster flavor" $faster]
   # A swapped cell that leaves a slew the ECO would repair goes back
   set slew_ceiling [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin / 100.0)}]
   puts [format "power: slew ceiling %.1f ps" $slew_ceiling]

@@ -3,10 +3,11 @@
 # um2, so hold repair takes the hold cells. DONT_USE_CELLS bars them (they
 # match *xp*) from every other repair, which would take the smallest one
 # as a cheap buffer, so they are freed only for the length of this step.
-proc repair_hold {margin} {
+# A hold buffer may use setup slack down to setup_margin.
+proc repair_hold {margin {setup_margin 0}} {
   set cells [get_lib_cells $::hold_cells]
   unset_dont_use $cells
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
   set_dont_use $cells
 }
 
@@ -82,6 +83,90 @@ proc vt_flavor_slower {master} {
   return ""
 }
 
+proc vt_flavor_faster {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavor]} {
+    return [expr {$flavor eq "R" ? "${base}L" : "${base}SL"}]
+  }
+  return ""
+}
+
+# Instances that drive a clock net: the tree's arrivals were balanced with
+# them, so they keep their flavor
+proc clock_driver_names {} {
+  set names [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set names [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return $names
+}
+
+# Database names of the cells on the worst path of each endpoint under a
+# slack, and with loads, of the cells that those cells drive. The database
+# escapes the brackets that OpenSTA's names carry bare.
+proc cells_on_paths {path_delay corner slack_max {loads 0}} {
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay $path_delay -corner $corner -slack_max $slack_max \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cells [get_cells -quiet -of_objects $pin]
+      if {$loads && [get_property $pin direction] eq "output"} {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+          lappend cells {*}[get_cells -quiet -of_objects $load]
+        }
+      }
+      foreach cell $cells {
+        dict set names [[sta::sta_to_db_inst $cell] getName] 1
+      }
+    }
+  }
+  return $names
+}
+
+# Vt speed-up on the routed database, for paths that detailed routing left
+# under the recovery's floor: their data cells move to the next faster
+# flavor, a pass at a time. A swap that takes a hold path at FF under
+# hold_floor goes back. Returns the count of cells kept faster.
+proc speed_up_vt {floor hold_floor} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set clock_cells [clock_driver_names]
+  set faster [dict create]
+  set held [dict create]
+  for {set pass 0} {$pass < 4 && [sta::worst_slack -max -corner slow] < $floor} {incr pass} {
+    set swapped 0
+    foreach name [dict keys [cells_on_paths max slow $floor]] {
+      if {[dict exists $clock_cells $name] || [dict exists $faster $name] || [dict exists $held $name]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+      set faster_master [$db findMaster [vt_flavor_faster [[$inst getMaster] getName]]]
+      if {$faster_master eq "NULL"} continue
+      dict set faster $name [$inst getMaster]
+      $inst swapMaster $faster_master
+      incr swapped
+    }
+    sta::arrivals_invalid
+    set back 0
+    foreach name [dict keys [cells_on_paths min fast $hold_floor 1]] {
+      if {![dict exists $faster $name]} continue
+      [$block findInst $name] swapMaster [dict get $faster $name]
+      dict unset faster $name
+      dict set held $name 1
+      incr back
+    }
+    sta::arrivals_invalid
+    puts [format "speed_up_vt: pass %d, %d cells to a faster flavor, %d of them back; setup WNS %.1f ps, hold WNS %.1f ps" \
+      $pass $swapped $back [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+    if {!$swapped} break
+  }
+  return [dict size $faster]
+}
+
 proc inst_setup_slack {inst} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
@@ -122,17 +207,7 @@ proc inst_load_slew {inst} {
 proc recover_vt {thresholds floor slew_ceiling} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  # Cells that drive a clock net keep their flavor: the tree's arrivals were
-  # balanced with them.
-  set clock_cells [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set clock_cells [[$iterm getInst] getName] 1
-      }
-    }
-  }
+  set clock_cells [clock_driver_names]
   set kept 0
   foreach threshold $thresholds {
     set swapped {}

@@ -83,7 +83,7 @@ if {$::env(STEP) eq "global"} {
     repair_timing -setup -setup_margin $route_setup_margin -verbose
   }
   source $::env(FLOW_DIR)/hold_repair.tcl
-  repair_hold $route_hold_margin
+  repair_hold $route_hold_margin $route_hold_setup_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -104,6 +104,13 @@ set route_adjustments {M2 0.45 M3 0.4 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 # data, S4 health) 35 to 50 ps against their global-route estimate.
 set route_setup_margin 40
 set route_hold_margin 10
+# OpenROAD's hold repair lets a buffer take setup slack down to its setup
+# margin, 0 by default. On the first release 1.2 build it took the min
+# tree's winner registers from 14.4 to 1.1 ps, with a delay cell at each D
+# pin. With 20 ps, the ECO's setup margin, a trial of the same repair put
+# 77 buffers where setup had room, in place of 33, and left setup as the
+# setup repair had it.
+set route_hold_setup_margin 20
 # The health bits and other broadcast nets came out of detailed routing up to
 # 17% over Liberty's 320 ps slew at SS, so repair aims 20% below the limit.
 set route_slew_margin 20
