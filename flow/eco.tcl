@@ -223,17 +223,56 @@ if {$::env(STEP) eq "hold"} {
   puts [format "hold: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
+  # A buffer at the endpoint delays the setup paths into it as well, and the
+  # min tree's winner registers take their long compare paths and their short
+  # data paths through one gate. Each buffer therefore goes on the first
+  # input of the hold path that keeps the ECO's setup margin with it, and on
+  # the endpoint only where none does. A second pass takes the endpoints that
+  # another path still holds under the margin.
   set added {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
-      -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set slack [get_property $path slack]
-    set count [expr {int(ceil(($eco_hold_margin - $slack) / $hold_buffer_delay))}]
-    puts [format "hold: %s at %.1f ps, %d buffers" [get_full_name $pin] $slack $count]
-    for {set i 0} {$i < $count} {incr i} {
-      set name hold_eco_[llength $added]
-      insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net
-      lappend added $name
+  for {set pass 0} {$pass < 2} {incr pass} {
+    # A slack query or a netlist change makes the paths stale, so each pass
+    # copies out its paths' pins first.
+    set found {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
+        -group_path_count 200 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set start [get_full_name [get_property $path startpoint]]
+      set inputs {}
+      set started 0
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        set name [get_full_name $point_pin]
+        if {$name eq $start} {
+          set started 1
+        } elseif {$started && $name ne $endpoint && [get_property $point_pin direction] eq "input"} {
+          lappend inputs $name
+        }
+      }
+      lappend found [list $endpoint [get_property $path slack] $inputs]
+    }
+    set plan {}
+    foreach entry $found {
+      lassign $entry endpoint slack inputs
+      set count [expr {int(ceil(($eco_hold_margin - $slack) / $hold_buffer_delay))}]
+      set need [expr {$eco_setup_margin + $count * $hold_buffer_setup_delay}]
+      set pin $endpoint
+      foreach name $inputs {
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup ne "" && $setup >= $need} {
+          set pin $name
+          break
+        }
+      }
+      puts [format "hold: %s at %.1f ps, %d buffers at %s" $endpoint $slack $count $pin]
+      lappend plan [get_pins $pin] $count
+    }
+    foreach {pin count} $plan {
+      for {set i 0} {$i < $count} {incr i} {
+        set name hold_eco_[llength $added]
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net
+        lappend added $name
+      }
     }
   }
   if {![llength $added]} {

@@ -156,6 +156,8 @@ set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 # Hold touch-up: BUFx2 adds about 8 ps at FF
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_buffer_delay 8.0
+# The same buffer at SS, as the hold touch-up counts its cost to setup
+set hold_buffer_setup_delay 20.0
 
 # Filler
 set fill_masters {}
