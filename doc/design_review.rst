@@ -351,9 +351,11 @@ case that shows it.
      - The Route computer interface, section Scan, and the plan now require
        a reset before functional traffic after a shift, and the option of
        writing every word is dropped.
-     - Not covered. ``make check-scan`` only shifts the chains. The
-       four-state Icarus run starts every flop unknown and checks the
-       control outputs after reset, which is the nearest check.
+     - Not covered for the registers. ``make check-scan`` only shifts the
+       chains, and ``make check-scan-tables`` compares only the table
+       contents across a shift and the reset after it. The four-state
+       Icarus run starts every flop unknown and checks the control outputs
+       after reset, which is the nearest check.
    * - DR28
      - The plan disagrees with itself on the synthesis buffers. The Size
        section keeps all 3,817 and counts 57.01%, which fails the floorplan

@@ -141,7 +141,7 @@ Python 3. Nothing else is fetched.
 | `make placement-groups`, `macro-channels`, `cell-classes`, `group-paths` | where each unit is placed (each quad under its banks, neighbouring quads apart), where the SRAM inputs are driven from, where the placed cells come from, and the worst paths of the lane groups, on the final database; each has a `-bad` target that must fail, and `group-paths-placed` times the same groups after the tree |
 | `make power-split` | sign-off's per-instance power on the workload summed by cell class and flavor; `power-split-bad` must fail |
 | `make layout-picture` | doc/route_computer_1_1.png from the final stage's picture |
-| `make own-checks` | `check-scan` (scan shift through all 8 chains in Icarus), `check-xprop` (four-state reset run), `check-vt` (SLVT share) and `check-clocks` (tree, skew and SRAM clock offset), each with a `-bad` target that must fail |
+| `make own-checks` | `check-scan` (scan shift through all 8 chains in Icarus), `check-scan-tables` (every SRAM word across five scan shifts, each ended with a reset, and port writes and an update after each), `check-xprop` (four-state reset run), `check-vt` (SLVT share) and `check-clocks` (tree, skew and SRAM clock offset), each with a `-bad` target that must fail |
 
 build/ is scratch and never committed. runs/runs.rst lists every run that
 decided something, and runs/ keeps a record of each.
