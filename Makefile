@@ -134,11 +134,11 @@ ci-flow: place check-scan-tables check-floorplan early
 # hold because they reach inside the design, and replays each run's
 # transaction log against the reference model. bench-workload does the same
 # for the workload alone.
-# CI runs both. Each -bad target runs a check on a broken input from
-# tests/cases and must fail.
+# CI runs both, and the RTL check of the tables across a shift. Each -bad
+# target runs a check on a broken input from tests/cases and must fail.
 BENCH := build/bench
 BENCH_MODELS := checks/icg_model.v checks/fakeram_model.v
-BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
 	tb/stall_copies_check.sv tb/health_copies_check.sv
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -165,21 +165,27 @@ define bench_run
 	  grep -q '^health copies equal at [1-9]' $(1)/$(2).log
 endef
 
-# Bench on rtl/ with one file replaced by its copy under a sed script.
-# Build folder, file, sed script.
-define bench_altered
+# Copy of one RTL file under a sed script, which must change it. Folder,
+# file, sed script.
+define rtl_altered
 	mkdir -p $(1)
 	sed -f $(3) rtl/$(2) > $(1)/$(2)
 	! cmp -s rtl/$(2) $(1)/$(2)
-	$(call bench_build,$(1),$(subst rtl/$(2),$(1)/$(2),$(BENCH_RTL)))
+endef
+
+# Bench on rtl/ with one file replaced by its altered copy. Build folder,
+# file, sed script.
+define bench_altered
+	$(call rtl_altered,$(1),$(2),$(3))
+	$(call bench_build,$(1),$(subst rtl/$(2),$(1)/$(2),$(DESIGN_FILES)))
 endef
 
 .PHONY: ci-bench bench-rtl bench-workload bench-workload-bad bench-stall-copies-bad bench-health-copies-bad \
 	bench-reset-write-bad
-ci-bench: bench-rtl bench-workload
+ci-bench: bench-rtl bench-workload check-scan-reset
 
 $(BENCH)/rtl/obj/bench: $(wildcard rtl/*.sv tb/*.sv tb/*.svh) $(BENCH_MODELS) design.json
-	$(call bench_build,$(BENCH)/rtl,$(BENCH_RTL))
+	$(call bench_build,$(BENCH)/rtl,$(DESIGN_FILES))
 
 bench-rtl: $(BENCH)/rtl/obj/bench
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
@@ -522,10 +528,10 @@ group-paths-bad:
 	INPUT=$(REVIEW_DB) SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc BREAK=tests/cases/group_paths_lane16.tcl \
 	  $(REVIEW_OPENROAD) -log $(REVIEW)/group_paths_bad.log flow/group_paths.tcl
 
-# Own checks: scan shift, tables across a shift, four-state reset, Vt mix and
-# clock tree. Each reads the newest database that exists and never builds
-# one. The -bad targets run a check on a broken input from tests/cases and
-# must fail.
+# Own checks: scan shift, tables across a shift on the netlist and on the
+# RTL, four-state reset, Vt mix and clock tree. Each reads the newest
+# database that exists and never builds one. The -bad targets run a check on
+# a broken input from tests/cases and must fail.
 CHECKS := build/checks
 CHECK_OPENROAD := openroad -exit -no_init -threads 1
 CHECK_TIMEOUT := timeout 900
@@ -535,14 +541,14 @@ SCAN_DB ?= $(NEWEST_DB)
 VT_DB ?= $(NEWEST_DB)
 CLOCK_DB ?= $(NEWEST_DB)
 CHECK_MODELS := checks/icg_model.v checks/fakeram_model.v
-XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ASAP7_SS_LIBS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*))
 
-.PHONY: own-checks check-scan check-scan-tables check-xprop check-vt check-clocks
-.PHONY: check-scan-bad check-scan-tables-bad check-xprop-bad check-vt-bad check-clocks-bad
+.PHONY: own-checks check-scan check-scan-tables check-scan-reset check-xprop check-vt check-clocks
+.PHONY: check-scan-bad check-scan-tables-bad check-scan-reset-armed-bad check-scan-reset-enable-bad check-xprop-bad \
+	check-vt-bad check-clocks-bad
 own-checks:
 	@mkdir -p $(CHECKS)
-	@status=0; for check in check-scan check-scan-tables check-xprop check-vt check-clocks; do \
+	@status=0; for check in check-scan check-scan-tables check-scan-reset check-xprop check-vt check-clocks; do \
 	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
 	    echo "$$check: pass"; \
 	  else \
@@ -590,23 +596,42 @@ check-scan-tables: $(CHECKS)/cells.v
 check-scan-tables-bad: $(CHECKS)/cells.v
 	$(call scan_sim,$(CHECKS)/scan_tables_bad,$(SCAN_DB),tests/cases/table_armed_tied.tcl,$(SCAN_RECORD),scan_tables)
 
-# Four-state reset run of the RTL in Icarus
-define xprop
+# Four-state runs of the RTL in Icarus, of a testbench checks/NAME_tb.sv.
+# Folder, RTL files, NAME; passes on the line NAME: PASS.
+define rtl_sim
 	mkdir -p $(1)
-	iverilog -g2012 -o $(1)/xprop.vvp -s xprop_tb checks/xprop_tb.sv $(CHECK_MODELS) $(2) > $(1)/compile.log 2>&1 || \
-	  { cat $(1)/compile.log; echo "xprop: FAIL, Icarus cannot build the RTL"; exit 1; }
-	$(CHECK_TIMEOUT) vvp -n $(1)/xprop.vvp | tee $(1)/xprop.log
-	grep -q '^xprop: PASS' $(1)/xprop.log
+	iverilog -g2012 -o $(1)/$(3).vvp -s $(3)_tb checks/$(3)_tb.sv $(CHECK_MODELS) $(2) > $(1)/compile.log 2>&1 || \
+	  { cat $(1)/compile.log; echo "$(3): FAIL, Icarus cannot build the RTL"; exit 1; }
+	$(CHECK_TIMEOUT) vvp -n $(1)/$(3).vvp | tee $(1)/$(3).log
+	grep -q '^$(3): PASS' $(1)/$(3).log
 endef
 
+# The same with one file replaced by its altered copy. Folder, file, sed
+# script, NAME.
+define rtl_sim_altered
+	$(call rtl_altered,$(1),$(2),$(3))
+	$(call rtl_sim,$(1),$(subst rtl/$(2),$(1)/$(2),$(DESIGN_FILES)),$(4))
+endef
+
+# No control output unknown after reset
 check-xprop:
-	$(call xprop,$(CHECKS)/xprop,$(XPROP_RTL))
+	$(call rtl_sim,$(CHECKS)/xprop,$(DESIGN_FILES),xprop)
 
 check-xprop-bad:
-	mkdir -p $(CHECKS)/xprop_bad
-	sed -f tests/cases/xprop_unreset_response.sed rtl/rc_response_buffer.sv > $(CHECKS)/xprop_bad/rc_response_buffer.sv
-	! cmp -s rtl/rc_response_buffer.sv $(CHECKS)/xprop_bad/rc_response_buffer.sv
-	$(call xprop,$(CHECKS)/xprop_bad,$(subst rtl/rc_response_buffer.sv,$(CHECKS)/xprop_bad/rc_response_buffer.sv,$(XPROP_RTL)))
+	$(call rtl_sim_altered,$(CHECKS)/xprop_bad,rc_response_buffer.sv,tests/cases/xprop_unreset_response.sed,xprop)
+
+# Table contents across a shift and the reset after it, with the state that a
+# shift can leave forced into the RTL's flops. The -bad runs are sign-off's
+# surviving mutants: table_armed never set again after a shift, and the path
+# bank enables without table_enable.
+check-scan-reset:
+	$(call rtl_sim,$(CHECKS)/scan_reset,$(DESIGN_FILES),scan_reset)
+
+check-scan-reset-armed-bad:
+	$(call rtl_sim_altered,$(CHECKS)/scan_reset_armed_bad,rc_reset_sync.sv,tests/cases/table_armed_never_set.sed,scan_reset)
+
+check-scan-reset-enable-bad:
+	$(call rtl_sim_altered,$(CHECKS)/scan_reset_enable_bad,rc_table_sequencer.sv,tests/cases/table_enable_ignored.sed,scan_reset)
 
 # SLVT share of the placed cells
 define vt_share
