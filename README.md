@@ -132,8 +132,8 @@ Python 3. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and directed cases, `signoff run signoff/route_computer.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check, `signoff --early` on the placed database, and `make ci-bench`; ends with a count of passed and failed steps |
-| `make ci-bench` | sign-off's twelve bench runs in Verilator on the RTL with the stall copies and health copies assertions bound in, each run's transactions replayed through the reference model, and the workload alone; `bench-workload-bad`, `bench-stall-copies-bad`, `bench-health-copies-bad` and `bench-reset-write-bad` must fail |
+| `make ci` | the test command: model tests and directed cases, `signoff run signoff/route_computer.toml --only lock,design,bench,mutants,coverage`, the flow through placement with the tables-across-scan check on its netlist, the floorplan and scan check, `signoff --early` on the placed database, and `make ci-bench`; ends with a count of passed and failed steps |
+| `make ci-bench` | sign-off's twelve bench runs in Verilator on the RTL with the stall copies and health copies assertions bound in, each run's transactions replayed through the reference model, the workload alone, and `check-scan-reset`; `bench-workload-bad`, `bench-stall-copies-bad`, `bench-health-copies-bad` and `bench-reset-write-bad` must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views` | the flow stages, each saving a database under build/flow/ |
 | `make signoff` | every stage that is out of date, the whole sign-off run, the floorplan check, the own checks and the views read-back; `RECORD=--record` rewrites runs/signoff.csv |
 | `make views-readback` | the abstract, both timing models in both modes, the netlist with its SPEF and the GDS, read back in a two-instance top; fails where a model reads more than 1 ps better than flat timing; `views-readback-bad` and `views-readback-optimistic-bad` must fail |
@@ -141,7 +141,7 @@ Python 3. Nothing else is fetched.
 | `make placement-groups`, `macro-channels`, `cell-classes`, `group-paths` | where each unit is placed (each quad under its banks, neighbouring quads apart), where the SRAM inputs are driven from, where the placed cells come from, and the worst paths of the lane groups, on the final database; each has a `-bad` target that must fail, and `group-paths-placed` times the same groups after the tree |
 | `make power-split` | sign-off's per-instance power on the workload summed by cell class and flavor; `power-split-bad` must fail |
 | `make layout-picture` | doc/route_computer_1_1.png from the final stage's picture |
-| `make own-checks` | `check-scan` (scan shift through all 8 chains in Icarus), `check-scan-tables` (every SRAM word across five scan shifts, each ended with a reset, and port writes and an update after each), `check-xprop` (four-state reset run), `check-vt` (SLVT share) and `check-clocks` (tree, skew and SRAM clock offset), each with a `-bad` target that must fail |
+| `make own-checks` | `check-scan` (scan shift through all 8 chains in Icarus), `check-scan-tables` (every SRAM word of the netlist across five random scan shifts, each ended with a reset, and port writes and an update after each), `check-scan-reset` (the same on the RTL with a forced shifted state; `check-scan-reset-armed-bad` and `check-scan-reset-enable-bad` apply the two mutants that sign-off's bench lets survive), `check-xprop` (four-state reset run), `check-vt` (SLVT share) and `check-clocks` (tree, skew and SRAM clock offset), each with a `-bad` target that must fail |
 
 build/ is scratch and never committed. runs/runs.rst lists every run that
 decided something, and runs/ keeps a record of each.
