@@ -460,7 +460,12 @@ read 64.9 ps at SS and 44.3 ps at FF. Release 1.1 reads 34.7 ps at SS and
 26.3 ps at FF, with its SRAM pins within 18.6 and 11.6 ps of the flop mean,
 and a mean flop insertion delay at SS of 161.5 ps (``make views-clock``),
 21% below release 1.0's 205.6 ps (run record Release 1.1 builds, section
-Release build).
+Release build). Release 1.2, whose table enable gave a new netlist and so
+a new placement, reads 59.9 ps at SS and 49.2 ps at FF, over the limit,
+with its SRAM pins within 10.7 and 8.7 ps of the flop mean and a mean flop
+insertion delay at SS of 163.4 ps. The tree steps above were tuned on
+release 1.1's placement and were not tuned again for it (run record
+Release 1.2 builds).
 
 Reset
 -----
@@ -761,7 +766,8 @@ Release 1.1, whose tree has sized leaves and one stage fewer, placed
 touch-up, and the tree's 764 buffers among them (run record Release 1.1
 builds, sections Sixth build and Release build). Its ECO keeps every hold
 cell, since the rounds that removed the cells which the routed wires no
-longer need are out of the chain.
+longer need are out of the chain. Release 1.2 placed 43,707, with 1,830
+hold cells (run record Release 1.2 builds).
 
 Floorplan
 ---------
@@ -1092,7 +1098,17 @@ loads one of its nets (flow/eco.tcl). The clock tree's buffers and gates
 keep their flavor, since the tree's arrivals were balanced with them. No
 wire changes, so the touched-up database's extraction times the result
 (runs/eco_kept_wires.rst; run record Release 1.1 builds, sections Sixth
-build and Release build: 33,189 cells moved in release 1.1).
+build and Release build: 33,189 cells moved in release 1.1, and 33,652 in
+release 1.2). Where a path lies under the floor before the recovery, its
+data cells first move to the next faster flavor, and any that lie on or
+load a hold path under 8 ps at FF go back (``speed_up_vt``).
+
+Hold repair and setup share the short and long paths into the min tree's
+winner registers, which meet in one gate ahead of D. OpenROAD's hold repair
+lets a buffer take setup slack down to the setup margin it is given, so at
+global route it is given 20 ps, and the hold touch-up puts each buffer on
+the first input of the hold path that keeps 20 ps of setup with it, and
+on the endpoint only where none does (run record Release 1.2 builds).
 
 RTL freeze
 ----------

@@ -79,4 +79,12 @@ release_1_1, release build            global route               36.9      0.0  
 release_1_1, release build            detailed route, extracted  35.3      0.0       1.1          --        0            --
 release_1_1, release build            hold touch-up, rerouted    32.9      0.0       7.3          --        0            --
 release_1_1, release build            sign-off, release          19.7      0.0       12.3         0         0            24,985 um2 core, 58.73% used
+release_1_2, first build              clock tree                 -11.7     -50.5     14.5         --        --           24,985 um2 core, 58.41% used
+release_1_2, first build              global route               1.1       0.0       10.2         0         --           24,985 um2 core, 58.59% used
+release_1_2, first build              detailed route, extracted  17.6      0.0       -1.5         --        0            stopped in the hold touch-up
+release_1_2, release build            clock tree                 -11.7     -50.5     14.5         --        --           24,985 um2 core, 58.41% used
+release_1_2, release build            global route               14.1      0.0       2.1          0         --           24,985 um2 core, 58.59% used
+release_1_2, release build            detailed route, extracted  19.0      0.0       -1.5         --        0            --
+release_1_2, release build            hold touch-up, rerouted    21.6      0.0       7.7          --        0            --
+release_1_2, release build            sign-off, release          20.0      0.0       9.6          0         0            24,985 um2 core, 58.60% used
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================

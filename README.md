@@ -10,59 +10,65 @@ with full scan.
 
 ![Placed lane quads](doc/placement_quads.png)
 
-The cells of release 1.1's final database (commit 995f13d), drawn by `make
+The cells of release 1.2's final database (commit 7373cbd), drawn by `make
 placement-groups`, with the six SRAMs in one row on the north edge, P0 C0
 P1 P2 C1 P3 from west to east. The four lane quads lie in columns below
 their path banks, with one copy of the health bitmap between the two quads
 of each half, and the request parser and update unit sit in the strip below
-the macros, next to their pins. doc/route_computer_1_1.png is release 1.1's
-routed block (`make layout-picture`), and doc/route_computer.png release
-1.0's.
+the macros, next to their pins. doc/route_computer_1_2.png is release 1.2's
+routed block (`make layout-picture`), doc/route_computer_1_1.png release
+1.1's and doc/route_computer.png release 1.0's.
 
 ## Status
 
-**Release 1.1, commit 995f13d, is the signed-off design.** In a fresh clone
-with an empty build folder, `make signoff RECORD=--record` and then `signoff
-run signoff/route_computer.toml --release` gave `SIGNOFF PASS
-route_computer: 29 passed` (run record Release 1.1 builds, section Release build).
-It meets every limit of the specification, the four goals of the release
-and the project's targets for skew and insertion delay at SS, and
-signoff/pending is empty. Release 1.0 (commit 8635b6d, run record Release 1.0)
-is the one before it.
+**Release 1.2, commit 7373cbd, is the signed-off design.** It keeps the
+table macros disabled from a scan shift until the block reset holds, so
+the tables keep their contents through a shift and the reset after it
+(Route computer interface, section Scan). In a fresh clone with an empty
+build folder, `make signoff RECORD=--record` and then `signoff run
+signoff/route_computer.toml --release` gave `SIGNOFF PASS route_computer:
+29 passed` (run record Release 1.2 builds, section Release build). It meets
+every limit of the specification, the four goals of release 1.1 and the
+project's target for insertion delay, and signoff/pending is empty. It
+misses the project's skew target: 59.9 ps at SS against 40 ps, so `make
+check-clocks` fails, and `make signoff` exits non-zero for that alone.
+Release 1.1 (commit 995f13d, run record Release 1.1 builds) met the skew
+target with 34.7 ps, but lets a shift overwrite table entries.
 
 ## Targets
 
-Measured figures are from the release 1.1 build of commit 995f13d (`make
+Measured figures are from the release 1.2 build of commit 7373cbd (`make
 signoff RECORD=--record`, then `signoff run signoff/route_computer.toml
---release`; run record Release 1.1 builds, section Release build; the
-recorded figures in runs/signoff.csv).
-Release 1.0's figure (commit 8635b6d) stands in brackets where it differs.
+--release`; run record Release 1.2 builds, section Release build; the
+recorded figures in runs/signoff.csv). Release 1.1's figure (commit
+995f13d) stands in brackets where it differs.
 
-| target | specification or goal | measured, release 1.1 (release 1.0) | check |
+| target | specification or goal | measured, release 1.2 (release 1.1) | check |
 |---|---|---|---|
-| clock `core_clk` at SS | 889 ps | setup WNS +19.7 ps (+9.4 ps), func and shift, SS, TT and FF | sign-off `slack` |
-| release 1.1 setup goal | at least +9.4 ps | +19.7 ps, met | sign-off `goals` |
-| hold at SS, TT and FF | 10 ps uncertainty; release 1.1 goal at least +6.5 ps | hold WNS +12.3 ps (+6.5 ps) at FF, met | sign-off `slack`, `goals` |
-| placed cells | about 50,000 (ceiling 100,000); release 1.1 goal at most 44,000 | 43,316 (48,019), met; 37,011 with buffers and ties aside (sign-off's count) | sign-off `size`, `goals` |
-| logic power on the workload at TT | release 1.1 goal at most 24.0 mW | 21.97 mW (26.64 mW), met | sign-off `power`, `goals` |
-| skew at SS over flops and SRAM clock pins | project's 40 ps | 34.7 ps (64.9 ps), met; 26.3 ps at FF | `make check-clocks` |
-| mean flop insertion delay at SS | 20% below release 1.0, at most 164.5 ps | 161.5 ps (205.6 ps), met | `make views-clock` |
-| hold cells | reported, with the reason for those left | 1,651 (5,674): 902 on scan inputs, 749 on functional pins | `make cell-classes` |
+| clock `core_clk` at SS | 889 ps | setup WNS +20.0 ps (+19.7 ps), func and shift, SS, TT and FF | sign-off `slack` |
+| setup goal | at least +9.4 ps | +20.0 ps, met | sign-off `goals` |
+| hold at SS, TT and FF | 10 ps uncertainty; goal at least +6.5 ps | hold WNS +9.6 ps (+12.3 ps) at FF, met | sign-off `slack`, `goals` |
+| placed cells | about 50,000 (ceiling 100,000); goal at most 44,000 | 43,707 (43,316), met; 36,451 with buffers and ties aside (sign-off's count) | sign-off `size`, `goals` |
+| logic power on the workload at TT | goal at most 24.0 mW | 22.50 mW (21.97 mW), met | sign-off `power`, `goals` |
+| skew at SS over flops and SRAM clock pins | project's 40 ps | 59.9 ps (34.7 ps), **missed**; 49.2 ps at FF (26.3 ps) | `make check-clocks` |
+| mean flop insertion delay at SS | 20% below release 1.0, at most 164.5 ps | 163.4 ps (161.5 ps), met | `make views-clock` |
+| hold cells | reported, with the reason for those left | 1,830 (1,651): 938 on scan inputs, 892 on functional pins | `make cell-classes` |
+| tables across a scan shift and the reset after it | keep their contents (interface, section Scan) | 0 words changed in 5 random shift rounds on the final netlist; 6 forced rounds on the RTL | `make check-scan-tables`, `make check-scan-reset` |
 | sustained workload | matches the reference model | 3,003 responses compared, 0 mismatches, on the RTL | `make bench-workload` |
 | route rate, one update per 16 cycles | at least 0.875 | 0.8753 | sign-off `goals`, bench `+test=workload` |
 | latency without back-pressure | at most 12 cycles | 12 (10 with no table cycle) | sign-off `goals`, bench `+test=workload` |
-| starting utilization | 56% | 55.90% (56.05%), counted after the synthesis buffers are removed | `make check-floorplan` |
+| starting utilization | 56% | 55.71% (55.90%), counted after the synthesis buffers are removed | `make check-floorplan` |
 | outline, frozen | die area 25,962 to 25,963 um2 | die 131.544 x 197.370 um, core 129.060 x 193.590 um | sign-off `goals` |
-| SLVT share | at most 28% of cells | 2.6% (5.7%) | `make check-vt` |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 38.6 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 4.6% (2.6%) | `make check-vt` |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 38.4 ps (38.6 ps) | sign-off `clocks` |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off `routing` |
-| static IR drop | 2% per rail | 1.01% on VDD and 1.11% on VSS (1.04% and 1.10%) | sign-off `ir` |
-| scan | full scan, 8 chains | 8 chains of 662 flops (598) | `make check-scan` |
-| mutants | sign-off's bars | 29 of 30 and 20 of 20 (30 of 30 and 20 of 20) | sign-off `mutants` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
+| static IR drop | 2% per rail | 1.01% on VDD and 1.11% on VSS | sign-off `ir` |
+| scan | full scan, 8 chains | 8 chains of 662 flops | `make check-scan` |
+| mutants | sign-off's bars | 27 of 30 and 20 of 20 (29 of 30 and 20 of 20) | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.3% and 99.1% (100% and 100%) | sign-off `coverage` |
 
 The bench rows come from sign-off's bench in the same release run and
-from CI on commit f491a4c, whose RTL and bench are those of 995f13d.
+from CI on commit 7ab4937, whose RTL and bench are those of 7373cbd.
 
 ## Closed and open
 
@@ -72,28 +78,45 @@ Closed:
 - The RTL at full size (`LANES` = 16), with the health bitmap kept once for
   each half of the lanes since the RTL freeze (Route computer design,
   section RTL freeze), and the testbench written from the specification: all 12 runs
-  pass with coverage of 100% of lines and branches.
+  pass, with coverage of 99.3% of lines and 99.1% of branches (the clear of
+  the table enable flop by `scan_en` is the part that no bench run reaches).
+- The table enable: the SRAMs see no enable from a scan shift until the
+  block reset holds, checked on the final netlist with random shifts
+  (`make check-scan-tables`) and on the RTL with a forced shifted state
+  (`make check-scan-reset`), each with targets that must fail on the
+  broken input.
 - The whole flow from synthesis to GDS and hand-off views (flow/), with the
   lane quads and health copies fenced in columns for the first placement,
   an SLVT clock tree with leaves sized for their registers, the hold
-  touch-up routing the block again from its guides, and the Vt recovery
-  held to its floor.
-- Release 1.1: every sign-off check at the release bars, the four goals,
-  and the project's skew and insertion-delay targets.
+  touch-up routing the block again from its guides and placing its buffers
+  on gate inputs with setup room, the global-route hold repair held to
+  20 ps of setup, and the Vt recovery held to its floor.
+- Release 1.2: every sign-off check at the release bars, the four goals
+  and the project's insertion-delay target.
 - The hand-off views, read back in a two-instance top by `make
   views-readback`, with timing models that read no port more than 1 ps
   better than flat timing with the derates (Route computer integration,
   in doc/).
 - CI (`make ci`): model tests, the lock, design, bench, mutants and
-  coverage checks, the flow through placement with the floorplan and scan
-  check, the early sign-off of the placed database, and the bench runs on
-  the RTL with the stall and health copies assertions and the replay.
+  coverage checks, the flow through placement with the tables-across-scan
+  check on its netlist and the floorplan and scan check, the early
+  sign-off of the placed database, the bench runs on the RTL with the stall
+  and health copies assertions and the replay, and the RTL check of the
+  tables across a shift.
 
 Open:
-- Mutants: one of 30 survives in sign-off's draw on the RTL with the health
-  copies, a stuck bit 8 of the register address in the health word decode.
-  No bench run writes a register address with bit 8 set. The test that
-  kills it needs a change to the locked testbench, so it is not in.
+- Skew: release 1.2 reads 59.9 ps at SS and 49.2 ps at FF over the flops
+  and SRAM clock pins, against the project's 40 ps (`make check-clocks`
+  fails). The tree script was tuned on release 1.1's placement, and the
+  table enable gave a new netlist and placement; the tree was not tuned
+  again. Sign-off's clock checks (port skew 27.4 ps of 44.5, slew) pass.
+- Mutants: three of 30 survive in sign-off's draw. A stuck bit 8 of the
+  register address in the health word decode survives because no bench
+  run writes a register address with bit 8 set. `table_armed` never set
+  again, and the path bank enables without the table enable, survive
+  because no bench run raises `scan_en`. `make check-scan-reset` kills the
+  last two on the RTL, but every killing test needs a change to the locked
+  testbench to count in sign-off, so none is in it.
 - No bench run holds a health write at S4 or cuts it by a reset on purpose
   (design review finding DR25). The copies are held equal by an assertion
   in make's own RTL runs only, which none of sign-off's runs carries, and
@@ -101,11 +124,15 @@ Open:
 - The ECO cannot keep a routed database's wires on this placement: a
   detailed route in a session of its own stops with DRT-1231 on a health
   flop's SE pin even with nothing changed, so the hold touch-up routes the
-  whole block again (32 minutes in the release build).
-- 1,651 hold cells stay, 902 of them on scan inputs: the ECO rounds that
+  whole block again (35 minutes in the release 1.2 build).
+- 1,830 hold cells stay, 938 of them on scan inputs: the ECO rounds that
   removed the hold cells which the routed wires no longer need are out of
-  the chain since the placement columns. They draw 0.35 mW and are not
+  the chain since the placement columns. They draw 0.40 mW and are not
   needed for any goal.
+- The table checks use one seed each, zero-delay simulation, and our own
+  SRAM model. The gate-level check shifts the longest chain in two rounds
+  of five; the RTL check forces one chosen state. The registers after a
+  shift are not compared (design review finding DR27).
 - Antenna rules are not checked, because the kit has none (sign-off reports
   the check as not applicable). The fakeram views are typical only, so
   SRAM paths and power are estimates.
@@ -140,7 +167,7 @@ Python 3. Nothing else is fetched.
 | `make views-clock` | clock insertion delay at the flops and SRAM clock pins on the final database, at SS and FF |
 | `make placement-groups`, `macro-channels`, `cell-classes`, `group-paths` | where each unit is placed (each quad under its banks, neighbouring quads apart), where the SRAM inputs are driven from, where the placed cells come from, and the worst paths of the lane groups, on the final database; each has a `-bad` target that must fail, and `group-paths-placed` times the same groups after the tree |
 | `make power-split` | sign-off's per-instance power on the workload summed by cell class and flavor; `power-split-bad` must fail |
-| `make layout-picture` | doc/route_computer_1_1.png from the final stage's picture |
+| `make layout-picture` | doc/route_computer_1_2.png from the final stage's picture |
 | `make own-checks` | `check-scan` (scan shift through all 8 chains in Icarus), `check-scan-tables` (every SRAM word of the netlist across five random scan shifts, each ended with a reset, and port writes and an update after each), `check-scan-reset` (the same on the RTL with a forced shifted state; `check-scan-reset-armed-bad` and `check-scan-reset-enable-bad` apply the two mutants that sign-off's bench lets survive), `check-xprop` (four-state reset run), `check-vt` (SLVT share) and `check-clocks` (tree, skew and SRAM clock offset), each with a `-bad` target that must fail |
 
 build/ is scratch and never committed. runs/runs.rst lists every run that
