@@ -5,17 +5,21 @@ The NIC top carries two instances of ``route_computer``, one for each 400
 Gb/s fabric port. Each is a flat ASAP7 macro with one clock, ``core_clk``,
 and the same GDS, abstract, timing models, parasitics, netlist and SDC serve
 both. These notes give what the top needs to place, power, clock and time
-them. The figures come from release 1.1 (commit 995f13d, run record Release
-1.1 builds, section Release build), from its final database and the views
+them. The figures come from release 1.2 (commit 7373cbd, run record Release
+1.2 builds, section Release build), from its final database and the views
 that ``make views`` writes from it. That build started with a fresh clone
-and an empty build folder and ran on 8 threads from 20:11 to 22:01 UTC on
-2026-12-26, first ``make signoff RECORD=--record`` and then ``signoff run
+and an empty build folder and ran on 8 threads from 07:26 to 09:44 UTC on
+2026-12-27, first ``make signoff RECORD=--record`` and then ``signoff run
 signoff/route_computer.toml --release``, which ended in ``SIGNOFF PASS
-route_computer: 29 passed``. Release 1.1 is the signed-off design, and
-release 1.0 (commit 8635b6d) is the one before it. The abstract of release
-1.1 is byte for byte release 1.0's. Each figure names the target that made
-it. The SRAMs' views are typical only, so every figure that rests on an
-SRAM (its power, its clock pin, the paths through it) is an estimate.
+route_computer: 29 passed``. ``make signoff`` itself ended in an error,
+because the project's clock check fails on skew (Clock). Release 1.2 is the
+current release, not signed off for that reason, and release 1.1 (commit
+995f13d) is the one before it. The
+abstract of release 1.1 is byte for byte release 1.0's. Release 1.2's
+abstract was not compared byte for byte with release 1.1's, but every
+figure of it in the tables below is unchanged. Each figure names the target
+that made it. The SRAMs' views are typical only, so every figure that rests
+on an SRAM (its power, its clock pin, the paths through it) is an estimate.
 
 Views
 -----
@@ -170,13 +174,13 @@ It lands on the M9 straps from above, through V9 from Pad straps that cross
 them, or with straps of its own placed exactly on the pins, which needs the
 top's M9 pitch and offset to match the table.
 
-On the sustained workload at TT the block draws 60.72 mW, which is 87 mA at
+On the sustained workload at TT the block draws 61.21 mW, which is 87 mA at
 0.7 V for each instance (``signoff run``, power check, test ``workload``).
-The six SRAMs take 38.75 mW of it, sign-off's macro power with the 3 mW
+The six SRAMs take 38.71 mW of it, sign-off's macro power with the 3 mW
 each that the specification gives counted in. The logic takes the other
-21.97 mW: 4.68 mW in the clock network, 7.49 mW in the registers and
-9.81 mW in the combinational cells. These figures include leakage, which
-comes to 0.82 mW for the whole block.
+22.50 mW: 4.74 mW in the clock network, 7.53 mW in the registers and
+10.23 mW in the combinational cells. These figures include leakage, which
+comes to 0.83 mW for the whole block.
 
 The block's static drop, with ideal supplies on its six M9 straps of each
 net, is 1.01% on VDD (7.04 mV) and 1.11% on VSS (7.75 mV), both worst at
@@ -189,8 +193,8 @@ and 0.89% (6.25 mV) on VSS at each instance.
 Clock
 -----
 
-``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 15.9
-fF at SS and 16.9 fF at FF (the timing models). The insertion delay below
+``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 16.8
+fF at SS and 17.7 fF at FF (the timing models). The insertion delay below
 runs from an ideal edge at the pin, on the final database with its SPEF,
 one corner a session, without derates (``make views-clock``).
 
@@ -205,43 +209,43 @@ one corner a session, without derates (``make views-clock``).
      - SRAM clk max
      - Skew, all sinks
    * - SS
-     - 140.8
-     - 183.0
-     - 161.5
-     - 139.1
-     - 166.6
-     - 43.9
+     - 136.6
+     - 205.2
+     - 163.4
+     - 147.3
+     - 162.9
+     - 68.6
    * - FF
-     - 97.9
-     - 129.3
-     - 114.2
-     - 100.2
-     - 116.0
-     - 31.4
+     - 93.9
+     - 148.2
+     - 116.1
+     - 105.3
+     - 116.7
+     - 54.3
 
-At SS the flop mean is 44.1 ps (21%) below release 1.0's 205.6 ps (run
+At SS the flop mean is 42.2 ps (20.5%) below release 1.0's 205.6 ps (run
 record Hand-off views read back). The tree is built of SLVT buffers, with a
 BUFx16f trunk and leaf buffers sized for their registers (BUFx4 or BUFx8),
 and the tree builder's topmost delay buffer on each register's path is
 taken out, so every register's clock passes one stage fewer (Route computer
 design, section Clocking). Each SRAM clock is set to lead the flop mean by
-about 10 ps. The six SRAM pins arrive 7.2 ps ahead of the flop mean on
-average at SS, the earliest 22.4 ps ahead and the latest 5.1 ps behind it,
-and at FF 5.1 ps ahead on average, from 14.0 ps ahead to 1.8 ps behind.
+about 10 ps. The six SRAM pins arrive 8.6 ps ahead of the flop mean on
+average at SS, the earliest 16.1 ps ahead and the latest 0.5 ps ahead of
+it, and at FF 5.9 ps ahead on average, from 10.8 ps ahead to 0.6 ps behind.
 
 The project's clock check (``make check-clocks``) keeps the SDC's BUFx2 on
 ``core_clk`` and reads later arrivals than the table, with a flop mean of
-214.9 ps at SS and 137.2 ps at FF. It reads a skew of 34.7 ps at SS and
-26.3 ps at FF over every flop and SRAM clock pin, against the project's
-limit of 40 ps, with every SRAM clock pin within 18.6 ps (SS) and 11.6 ps
-(FF) of the flop mean.
+219.0 ps at SS and 140.1 ps at FF. It reads a skew of 59.9 ps at SS and
+49.2 ps at FF over every flop and SRAM clock pin, against the project's
+limit of 40 ps, so it fails at both corners. Every SRAM clock pin is within
+10.7 ps (SS) and 8.7 ps (FF) of the flop mean.
 
 The timing models assume a source latency of 0 and an ideal edge at the
 pin, and fold the insertion delay into every arc. They also give the tree
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` (139.1 and 183.0 ps
-at SS, 97.9 and 129.3 ps at FF, rising edge), and state in their
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` (136.6 and 205.2 ps
+at SS, 93.9 and 148.2 ps at FF, rising edge), and state in their
 ``comment`` the mean register arrival that the port budgets count from
-(161.8 ps at SS, 114.4 ps at FF, from an ideal edge at the pin and without
+(163.7 ps at SS, 116.3 ps at FF, from an ideal edge at the pin and without
 derates). The top balances its own registers at the block's ports to that
 mean, counted from the clock's arrival at the instance's ``core_clk`` pin.
 
@@ -265,13 +269,13 @@ the top keeps the driving cell on ``core_clk``, moves the reference to the
 instance's clock pin and adds the mean register arrival with the derate of
 that side. For ``u_rc0`` at SS, for example::
 
-    set_input_delay  -max [expr {360 + 1.05 * 161.8}] -clock core_clk \
+    set_input_delay  -max [expr {360 + 1.05 * 163.7}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
-    set_input_delay  -min [expr {0.95 * 161.8}] -clock core_clk \
+    set_input_delay  -min [expr {0.95 * 163.7}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
-    set_output_delay -max [expr {400 - 1.05 * 161.8}] -clock core_clk \
+    set_output_delay -max [expr {400 - 1.05 * 163.7}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
-    set_output_delay -min [expr {-0.95 * 161.8}] -clock core_clk \
+    set_output_delay -min [expr {-0.95 * 163.7}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
 
 The top also keeps the 5% cell derate on the models, which scales their
@@ -281,8 +285,8 @@ leaves ``scan_en`` free, as the flat run does (Scan and modes).
 
 ``write_timing_model`` sets the SDC's derates aside while it times the arcs,
 and it times them from an ideal clock edge. The models that it writes read
-up to 35.4 ps of setup (99.5 ps at ``scan_en``) and 23.5 ps of hold better
-than the flat netlist at the inputs at SS, and up to 192.5 ps of hold better
+up to 45.7 ps of setup (128.9 ps at ``scan_en``) and 37.5 ps of hold better
+than the flat netlist at the inputs at SS, and up to 155.2 ps of hold better
 at the outputs, whose single arc is the latest path. ``make views``
 therefore times the two-instance top with those models and the netlist
 flat, in both modes and corners, and flow/model_margins.py adds to each
@@ -311,52 +315,52 @@ port, in either mode or corner.
      - func
      - 360
      - 502
-     - 266.7
-     - 71.0
-     - 96.2
-     - 79.0
-     - 54.5 / 54.5
-     - 17.1 / 17.5
+     - 251.1
+     - 77.6
+     - 88.0
+     - 88.0
+     - 67.5 / 67.5
+     - 9.8 / 19.0
    * - ``resp_ready``
      - func
      - 400
      - 462
-     - 261.0
-     - 48.0
-     - 103.7
-     - 57.1
-     - 20.3 / 20.3
-     - 38.9 / 39.3
+     - 250.1
+     - 56.5
+     - 109.1
+     - 62.0
+     - 28.8 / 28.8
+     - 35.6 / 44.8
    * - ``fb_*``
      - func
      - 490
      - 372
-     - 134.9
-     - 121.3
-     - 57.9
-     - 92.7
-     - 22.6 / 22.6
-     - 16.6 / 16.9
+     - 119.8
+     - 48.6
+     - 61.8
+     - 72.5
+     - 24.8 / 24.8
+     - 32.0 / 41.2
    * - ``scan_en``
      - shift
      - 2000
      - 7973
-     - 1777.6
-     - 43.8
-     - 935.2
-     - 62.1
-     - 6014.7 / 6014.7
-     - 34.0 / 34.0
+     - 2583.1
+     - 36.1
+     - 1268.3
+     - 61.0
+     - 5202.1 / 5202.1
+     - 38.6 / 38.6
    * - ``scan_in``
      - shift
      - 2000
      - 7973
-     - 57.1
-     - 74.1
-     - -6.1
-     - 83.8
-     - 7735.1 / 7739.6
-     - 12.4 / 12.4
+     - 55.1
+     - 76.0
+     - -3.4
+     - 95.3
+     - 7734.6 / 7750.7
+     - 2.4 / 2.4
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -373,38 +377,38 @@ port, in either mode or corner.
      - func
      - 400
      - 462
-     - 544.8 / 337.7
-     - 294.4 / 197.5
-     - 57.8 / 76.1
-     - 69.6 / 69.6
+     - 539.2 / 347.4
+     - 298.4 / 199.0
+     - 65.6 / 84.4
+     - 69.4 / 69.4
    * - ``resp_*``
      - func
      - 360
      - 502
-     - 595.0 / 336.2
-     - 329.7 / 199.9
-     - 46.1 / 62.1
-     - 71.7 / 71.7
+     - 525.6 / 322.1
+     - 308.0 / 194.8
+     - 121.3 / 141.6
+     - 65.1 / 65.1
    * - ``scan_out``
      - shift
      - 2000
      - 7973
-     - 449.5 / 307.8
-     - 249.5 / 189.0
-     - 7670.1 / 7687.5
-     - 61.2 / 61.6
+     - 458.7 / 346.9
+     - 264.6 / 199.6
+     - 7662.4 / 7668.6
+     - 69.5 / 78.8
 
 The clock to output is taken at 4 fF without derate, the late figure the
 largest of the group and the early one the smallest. The flat run comes
-within 1 ps of sign-off's figures. It reads 20.0 ps of setup at SS and
-12.3 ps of hold at FF at the registers, against sign-off's 19.7 and 12.3
-ps, and 62.1 ps of output setup and 130.2 ps of output hold at SS at the
-ports, against sign-off's 62.8 and 131.1 ps.
+within 1.2 ps of sign-off's figures. It reads 20.0 ps of setup at SS and
+9.6 ps of hold at FF at the registers, against sign-off's 20.0 and 9.6
+ps, and 84.4 ps of output setup and 141.5 ps of output hold at SS at the
+ports, against sign-off's 85.4 and 142.6 ps.
 
 With the margins, no port reads better with the models than flat, in
 either mode or corner. Some ports still read worse, and the table gives the
 largest such pessimism in each group, the worst of the two modes, from
-``make views-readback`` on release 1.1.
+``make views-readback`` on release 1.2.
 
 .. list-table:: Pessimism left, model slack below flat slack (ps)
    :header-rows: 1
@@ -415,24 +419,24 @@ largest such pessimism in each group, the worst of the two modes, from
      - FF setup
      - FF hold
    * - ``req_*`` inputs
-     - 4.5
-     - 1.0
-     - 3.9
-     - 0.4
+     - 16.2
+     - 8.0
+     - 15.0
+     - 9.3
    * - ``resp_ready``
-     - 4.5
-     - 0.9
-     - 3.8
-     - 0.4
+     - 16.2
+     - 7.9
+     - 14.9
+     - 9.2
    * - ``fb_*`` inputs
-     - 4.5
-     - 1.0
-     - 3.8
-     - 0.4
+     - 16.2
+     - 8.0
+     - 15.0
+     - 9.3
    * - ``core_rst_n``
-     - 4.5
+     - 16.1
      - no check
-     - 3.8
+     - 15.0
      - no check
    * - ``scan_en`` (shift)
      - 0.0
@@ -440,45 +444,47 @@ largest such pessimism in each group, the worst of the two modes, from
      - 0.0
      - 0.0
    * - ``scan_in``
-     - 4.5
-     - 1.0
-     - 3.9
-     - 0.4
+     - 16.2
+     - 8.0
+     - 15.0
+     - 9.3
    * - ``req_ready``
-     - 18.3
-     - 1.0
-     - 9.4
-     - 0.4
+     - 18.8
+     - 8.0
+     - 15.0
+     - 9.2
    * - ``resp_*`` outputs
-     - 21.0
-     - 1.0
-     - 10.1
-     - 0.4
+     - 21.7
+     - 8.0
+     - 15.0
+     - 9.3
    * - ``scan_out``
-     - 21.9
-     - 1.0
-     - 10.4
-     - 0.4
+     - 22.3
+     - 8.0
+     - 15.0
+     - 9.3
 
 Most of what is left comes from one model serving both modes. The two SDCs
 count their budgets from different reference registers, so a port's
-difference moves by 0.3 to 4.5 ps between ``func`` and ``shift``, and the
-margin takes the larger. The inputs read within 0.4 ps of flat in ``func``,
-and up to 4.5 ps pessimistic in ``shift``. At the outputs, setup stays 16.0
-to 21.9 ps pessimistic at SS and 9.4 to 10.4 ps at FF in ``func``. The
+difference moves by 7.9 to 16.2 ps between ``func`` and ``shift``, and the
+margin takes the larger. The inputs read setup as flat in ``func`` and up
+to 16.2 ps pessimistic in ``shift``, and hold as flat in ``shift`` and up
+to 9.3 ps pessimistic in ``func``. At the outputs, setup stays 18.8 to
+22.3 ps pessimistic at SS and 14.9 to 15.0 ps at FF in ``func``. The
 reason given for the earlier builds, that the flat run's reference register
 arrives later than the derated mean that the top uses, was not measured
-again on release 1.1, whose reference registers differ.
+again on release 1.1 or release 1.2, whose reference registers differ.
 
 The margins hold for the conditions of the read-back: a BUFx2 on every
 input and on ``core_clk``, which drives both instances, and 4 fF on every
 output. They contain the derates and the difference between the models'
 ideal clock edge and the BUFx2 edge. That edge had about 74 ps of slew at
 the clock pin in the read-back of release 1.0's views (run record Hand-off
-views read back), and the read-back of release 1.1 does not report it. A
-top that gives the block's clock pin or inputs slower edges should keep
-a few ps of margin of its own at the inputs, or time the boundary flat.
-``core_rst_n`` carries a margin of 130.2 ps at SS, because its one-period
+views read back), and the read-backs of releases 1.1 and 1.2 do not
+report it. A top that gives the block's clock pin or inputs slower edges
+should keep a few ps of margin of its own at the inputs, or time the
+boundary flat.
+``core_rst_n`` carries a margin of 118.5 ps at SS, because its one-period
 bound ignores clock latency (Reset), so a top that times the reset as an
 ordinary synchronous input will find it pessimistic by about that much.
 
@@ -494,7 +500,7 @@ accepted in the first cycle of ``req_ready`` is handled normally. The
 minimum reset is ``core_rst_n`` low across two rising edges of
 ``core_clk``. Both SDCs bound the reset
 input to one period at the synchronizer's clear pins and give it no hold
-check; sign-off's recovery slack there is 296 ps at SS (``signoff run``).
+check; sign-off's recovery slack there is 293 ps at SS (``signoff run``).
 The top may share one reset between the two instances or give each its
 own, and the interface specification, section Reset, gives what a reset
 does at the ports.
@@ -510,7 +516,7 @@ reset synchronizer flops, the table enable flop and the SRAMs are not on
 the chains. One load takes 662 cycles, 6.62 us at the 100 MHz shift clock.
 The top can join the chains of the two instances, ``scan_out[c]`` of one
 instance to ``scan_in[c]`` of the other, for 8 chains of 1,324 flops. At FF
-that hop has at least 189.0 ps of clock to output against at most 83.8 ps
+that hop has at least 199.6 ps of clock to output against at most 95.3 ps
 of hold, so with both pins clocked at the same time it needs no hold
 buffer.
 
@@ -541,20 +547,20 @@ must hold ``core_rst_n`` low across two such edges, and it may lower
      - 2,000 ps on every port
 
 ``scan_en`` must be low in functional mode. It reaches every scan flop and
-clock gate, and needs 1,777.6 ps of setup at SS before the clock at the
+clock gate, and needs 2,583.1 ps of setup at SS before the clock at the
 pin (the model with its margin), so it may change only between shift
 cycles. The models carry its arcs and the top holds it by mode. Both SDCs
 are written out from the constraints that sign-off read, with their
 budgets counted from one register's clock pin
-(``gen_lane[9].u_lane.s4_router[8]`` in ``func``, and
-``u_reset_sync.stage2_n`` in ``shift``, where the gated flops have no clock
-in OpenSTA). They suit the block's netlist. With the models, the top counts
-them from the instance's clock pin as given under Port timing. With
-``scan_en`` held high, OpenSTA passes no edge through the clock gates and
-leaves endpoints unclocked (7,667 of them in the read-back of release 1.0's
-views, run record Hand-off views read back, a figure not measured on
-release 1.1), so in OpenSTA the top times shift with ``scan_en`` free, as
-flow/readback_flat.tcl does.
+(``gen_lane[14].u_lane.s5_sum[14]`` in ``func``, and
+``u_table_sequencer.update_write`` in ``shift``, where the gated flops have
+no clock in OpenSTA). They suit the block's netlist. With the models, the
+top counts them from the instance's clock pin as given under Port timing.
+With ``scan_en`` held high, OpenSTA passes no edge through the clock gates
+and leaves endpoints unclocked (7,667 of them in the read-back of release
+1.0's views, run record Hand-off views read back, a figure not measured on
+release 1.1 or release 1.2), so in OpenSTA the top times shift with
+``scan_en`` free, as flow/readback_flat.tcl does.
 
 Known limits
 ------------

@@ -201,7 +201,9 @@ SLVT share (``check-vt``)                   2.6%          4.6%          at most 
 clock slew at TT (sign-off)                 38.6 ps       38.4 ps       at most 60 ps
 ==========================================  ============  ============  ==============
 
-The skew target of the project is missed. The tree script was tuned on
+The skew target of the project is missed, so release 1.2 is not signed
+off: the sign-off command passes, but one of the project's own checks
+fails, and the miss stands in signoff/pending with its figure. The tree script was tuned on
 release 1.1's placement (run record Clock tree with sized leaves, an SLVT
 trunk and one stage fewer), and on the new placement its flop arrivals at
 SS spread from 195.4 to 255.3 ps, with the request parser's two gated

@@ -21,19 +21,22 @@ routed block (`make layout-picture`), doc/route_computer_1_1.png release
 
 ## Status
 
-**Release 1.2, commit 7373cbd, is the signed-off design.** It keeps the
-table macros disabled from a scan shift until the block reset holds, so
-the tables keep their contents through a shift and the reset after it
-(Route computer interface, section Scan). In a fresh clone with an empty
-build folder, `make signoff RECORD=--record` and then `signoff run
-signoff/route_computer.toml --release` gave `SIGNOFF PASS route_computer:
-29 passed` (run record Release 1.2 builds, section Release build). It meets
-every limit of the specification, the four goals of release 1.1 and the
-project's target for insertion delay, and signoff/pending is empty. It
-misses the project's skew target: 59.9 ps at SS against 40 ps, so `make
-check-clocks` fails, and `make signoff` exits non-zero for that alone.
-Release 1.1 (commit 995f13d, run record Release 1.1 builds) met the skew
-target with 34.7 ps, but lets a shift overwrite table entries.
+**Release 1.2, commit 7373cbd, is the current release, and it is not
+signed off.** It keeps the table macros disabled from a scan shift until
+the block reset holds, so the tables keep their contents through a shift
+and the reset after it (Route computer interface, section Scan). In a
+fresh clone with an empty build folder, `make signoff RECORD=--record` and
+then `signoff run signoff/route_computer.toml --release` gave `SIGNOFF
+PASS route_computer: 29 passed` (run record Release 1.2 builds, section
+Release build). It meets every limit of the specification, the four goals
+of release 1.1 and the project's target for insertion delay, and every own
+check passes but one: `make check-clocks` reads 59.9 ps of skew at SS
+against the project's 40 ps, so `make signoff` exits non-zero. That miss
+stands in signoff/pending with its figure. The tree steps were tuned on
+release 1.1's placement, and the table enable's new netlist gave a new
+placement. Release 1.1 (commit 995f13d, run record Release 1.1 builds) was
+signed off, with 34.7 ps of skew, but a shift there overwrites table
+entries.
 
 ## Targets
 
@@ -91,8 +94,9 @@ Closed:
   touch-up routing the block again from its guides and placing its buffers
   on gate inputs with setup room, the global-route hold repair held to
   20 ps of setup, and the Vt recovery held to its floor.
-- Release 1.2: every sign-off check at the release bars, the four goals
-  and the project's insertion-delay target.
+- Release 1.2: every sign-off check at the release bars, the four goals,
+  the project's insertion-delay target and every own check but
+  `check-clocks`.
 - The hand-off views, read back in a two-instance top by `make
   views-readback`, with timing models that read no port more than 1 ps
   better than flat timing with the derates (Route computer integration,
@@ -110,6 +114,8 @@ Open:
   fails). The tree script was tuned on release 1.1's placement, and the
   table enable gave a new netlist and placement; the tree was not tuned
   again. Sign-off's clock checks (port skew 27.4 ps of 44.5, slew) pass.
+  Until the skew is met the design is not signed off, and the row stands
+  in signoff/pending.
 - Mutants: three of 30 survive in sign-off's draw. A stuck bit 8 of the
   register address in the health word decode survives because no bench
   run writes a register address with bit 8 set. `table_armed` never set
