@@ -575,7 +575,7 @@ define scan_sim
 	  { grep -E '^(Error|ERROR)' $(1)/netlist.out; echo "$(5): FAIL, no netlist"; exit 1; })
 	test -f $(4) || { echo "$(5): FAIL, no stitch record $(4)"; exit 1; }
 	python3 checks/scan_chains.py $(1)/netlist.v $(1)/chains.args $(4)
-	iverilog -g2012 -o $(1)/$(5).vvp -s $(5)_tb checks/$(5)_tb.sv $(CHECKS)/cells.v $(CHECK_MODELS) $(1)/netlist.v \
+	iverilog -g2012 -Ichecks -o $(1)/$(5).vvp -s $(5)_tb checks/$(5)_tb.sv $(CHECKS)/cells.v $(CHECK_MODELS) $(1)/netlist.v \
 	  > $(1)/compile.log 2>&1 || { grep -i error $(1)/compile.log | head; echo "$(5): FAIL, Icarus cannot build the testbench"; exit 1; }
 	$(CHECK_TIMEOUT) vvp -n $(1)/$(5).vvp $$(cat $(1)/chains.args) | tee $(1)/$(5).log
 	grep -q '^$(5): PASS' $(1)/$(5).log
@@ -600,7 +600,7 @@ check-scan-tables-bad: $(CHECKS)/cells.v
 # Folder, RTL files, NAME; passes on the line NAME: PASS.
 define rtl_sim
 	mkdir -p $(1)
-	iverilog -g2012 -o $(1)/$(3).vvp -s $(3)_tb checks/$(3)_tb.sv $(CHECK_MODELS) $(2) > $(1)/compile.log 2>&1 || \
+	iverilog -g2012 -Ichecks -o $(1)/$(3).vvp -s $(3)_tb checks/$(3)_tb.sv $(CHECK_MODELS) $(2) > $(1)/compile.log 2>&1 || \
 	  { cat $(1)/compile.log; echo "$(3): FAIL, Icarus cannot build the RTL"; exit 1; }
 	$(CHECK_TIMEOUT) vvp -n $(1)/$(3).vvp | tee $(1)/$(3).log
 	grep -q '^$(3): PASS' $(1)/$(3).log

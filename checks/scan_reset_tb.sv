@@ -88,31 +88,13 @@ module scan_reset_tb;
   string       how;
 
   // SRAM models
-  assign enables = {dut.u_bank_c1.u_ram.u_ram.ce_in, dut.u_bank_c0.u_ram.u_ram.ce_in,
-                    dut.u_bank_p3.u_ram.u_ram.ce_in, dut.u_bank_p2.u_ram.u_ram.ce_in,
-                    dut.u_bank_p1.u_ram.u_ram.ce_in, dut.u_bank_p0.u_ram.u_ram.ce_in};
-
-  function automatic logic [127:0] memory_word(int bank, int address);
-    case (bank)
-      0: return dut.u_bank_p0.u_ram.u_ram.memory[address];
-      1: return dut.u_bank_p1.u_ram.u_ram.memory[address];
-      2: return dut.u_bank_p2.u_ram.u_ram.memory[address];
-      3: return dut.u_bank_p3.u_ram.u_ram.memory[address];
-      4: return dut.u_bank_c0.u_ram.u_ram.memory[address];
-      default: return dut.u_bank_c1.u_ram.u_ram.memory[address];
-    endcase
-  endfunction
-
-  task automatic load_word(int bank, int address, logic [127:0] value);
-    case (bank)
-      0: dut.u_bank_p0.u_ram.u_ram.memory[address] = value;
-      1: dut.u_bank_p1.u_ram.u_ram.memory[address] = value;
-      2: dut.u_bank_p2.u_ram.u_ram.memory[address] = value;
-      3: dut.u_bank_p3.u_ram.u_ram.memory[address] = value;
-      4: dut.u_bank_c0.u_ram.u_ram.memory[address] = value;
-      default: dut.u_bank_c1.u_ram.u_ram.memory[address] = value;
-    endcase
-  endtask
+`define RAM_P0 dut.u_bank_p0.u_ram.u_ram
+`define RAM_P1 dut.u_bank_p1.u_ram.u_ram
+`define RAM_P2 dut.u_bank_p2.u_ram.u_ram
+`define RAM_P3 dut.u_bank_p3.u_ram.u_ram
+`define RAM_C0 dut.u_bank_c0.u_ram.u_ram
+`define RAM_C1 dut.u_bank_c1.u_ram.u_ram
+  `include "table_words.svh"
 
   // Word and bit position of an entry
   function automatic int slot_of(logic path, logic [8:0] destination, logic [3:0] index);
@@ -246,14 +228,6 @@ module scan_reset_tb;
         if (memory_word(bank, address) !== expected[bank * WORDS + address]) begin
           load_word(bank, address, expected[bank * WORDS + address]);
         end
-      end
-    end
-  endtask
-
-  task automatic take_contents();
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int address = 0; address < WORDS; address++) begin
-        expected[bank * WORDS + address] = memory_word(bank, address);
       end
     end
   endtask

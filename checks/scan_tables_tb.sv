@@ -85,31 +85,13 @@ module scan_tables_tb;
   );
 
   // SRAM instances of the netlist
-  assign enables = {dut.\u_bank_c1.u_ram.u_ram .ce_in, dut.\u_bank_c0.u_ram.u_ram .ce_in,
-                    dut.\u_bank_p3.u_ram.u_ram .ce_in, dut.\u_bank_p2.u_ram.u_ram .ce_in,
-                    dut.\u_bank_p1.u_ram.u_ram .ce_in, dut.\u_bank_p0.u_ram.u_ram .ce_in};
-
-  function automatic logic [127:0] memory_word(int bank, int address);
-    case (bank)
-      0: return dut.\u_bank_p0.u_ram.u_ram .memory[address];
-      1: return dut.\u_bank_p1.u_ram.u_ram .memory[address];
-      2: return dut.\u_bank_p2.u_ram.u_ram .memory[address];
-      3: return dut.\u_bank_p3.u_ram.u_ram .memory[address];
-      4: return dut.\u_bank_c0.u_ram.u_ram .memory[address];
-      default: return dut.\u_bank_c1.u_ram.u_ram .memory[address];
-    endcase
-  endfunction
-
-  task automatic load_word(int bank, int address, logic [127:0] value);
-    case (bank)
-      0: dut.\u_bank_p0.u_ram.u_ram .memory[address] = value;
-      1: dut.\u_bank_p1.u_ram.u_ram .memory[address] = value;
-      2: dut.\u_bank_p2.u_ram.u_ram .memory[address] = value;
-      3: dut.\u_bank_p3.u_ram.u_ram .memory[address] = value;
-      4: dut.\u_bank_c0.u_ram.u_ram .memory[address] = value;
-      default: dut.\u_bank_c1.u_ram.u_ram .memory[address] = value;
-    endcase
-  endtask
+`define RAM_P0 dut.\u_bank_p0.u_ram.u_ram
+`define RAM_P1 dut.\u_bank_p1.u_ram.u_ram
+`define RAM_P2 dut.\u_bank_p2.u_ram.u_ram
+`define RAM_P3 dut.\u_bank_p3.u_ram.u_ram
+`define RAM_C0 dut.\u_bank_c0.u_ram.u_ram
+`define RAM_C1 dut.\u_bank_c1.u_ram.u_ram
+  `include "table_words.svh"
 
   // One rising edge. Inputs change only while the clock is low, and the
   // enables are sampled just ahead of the edge that would act on them.
@@ -229,15 +211,6 @@ module scan_tables_tb;
     end
     return total;
   endfunction
-
-  // Each round counts only its own changes
-  task automatic take_contents();
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int address = 0; address < WORDS; address++) begin
-        expected[bank * WORDS + address] = memory_word(bank, address);
-      end
-    end
-  endtask
 
   task automatic wait_idle();
     repeat (40) tick();
