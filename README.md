@@ -71,7 +71,7 @@ recorded figures in runs/signoff.csv). Release 1.1's figure (commit
 | coverage | 90% of lines and branches | 99.3% and 99.1% (100% and 100%) | sign-off `coverage` |
 
 The bench rows come from sign-off's bench in the same release run and
-from CI on commit 7ab4937, whose RTL and bench are those of 7373cbd.
+from CI on commit 843816a, whose RTL and bench are those of 7373cbd.
 
 ## Closed and open
 
