@@ -213,6 +213,19 @@ tuned again for this build, since the change asked for was the table
 enable alone. ``make views-clock`` reads a spread of 68.6 ps at SS by its
 own measure.
 
+The tree stage's own estimate did not show the miss. Timed like
+``check-clocks`` (late rising arrival at SS, no derates) on the tree
+stage's database with placement parasitics, the flops spread from 200.3
+to 238.1 ps, 37.8 ps. On the final SPEF the late end moved about 27 ps
+later, and it is one subtree: the ``u_config`` load and weight gates and
+the min tree's quad 1 gate hang on ``clkbuf_leaf_24_core_clk``, and the
+trunk net that feeds it, ``clknet_2_0_0_core_clk``, reads 53.5 ps from
+``clkbuf_2_0_0_core_clk`` to that leaf's input on the final SPEF against
+35.2 ps on the estimate, and the leaf stage 4.5 to 6.0 ps more. The next
+alignment of the tree should therefore be timed on the routed (or
+globally routed) clock wires, or mend that subtree on the routed
+database.
+
 Of the 1,830 hold cells, 938 feed only scan inputs and 892 reach
 functional pins; 21 are the touch-up's BUFx2.
 
