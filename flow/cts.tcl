@@ -490,8 +490,17 @@ set align_master [[ord::get_db] findMaster $clock_align_delay]
 set align_cells 0
 set_propagated_clock [all_clocks]
 set hoisted_groups [dict create]
+
+# Placement estimates take a clock net as a Steiner tree on M5, and a trunk
+# net routed round its neighbours came out up to 20 ps slower, so the
+# alignment is timed on a global route of the whole block. Each pass routes
+# its changes again.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
 for {set pass 0} {$pass < 6} {incr pass} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set total 0.0
   set count 0
   set group_means [dict create]
@@ -505,6 +514,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     incr count [llength $pins]
   }
   set mean [expr {$total / $count}]
+  global_route -start_incremental
   set inserted 0
   dict for {key group_mean} $group_means {
     if {$group_mean < $mean - $clock_align_step / 2.0} {
@@ -603,6 +613,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
       incr inserted
     }
   }
+  global_route -end_incremental
   if {!$inserted} break
 }
 dict for {key group_mean} $group_means {
