@@ -262,19 +262,24 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl flow/corners.tcl flow/settin
 	STEP=detailed ROUTE_GATE=$(ROUTE_GATE) INPUT=$< OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-# Timing ECO on the routed database: a hold touch-up, which routes the
-# block again when it adds a buffer, then Vt recovery timed on the
-# touched-up database's extraction. The flavors share footprint and pins,
-# so the recovery keeps every wire and that extraction stays exact.
+# Timing ECO on the routed database: a clock trim by flavor swaps, a hold
+# touch-up, which routes the block again when it adds a buffer, then Vt
+# recovery timed on the touched-up database's extraction. The flavors share
+# footprint and pins, so the trim and the recovery keep every wire and the
+# extraction they are timed on stays exact.
 .PHONY: eco
 eco: $(BUILD)/power.odb
 
 $(BUILD)/eco.spef: $(BUILD)/route.odb flow/eco.tcl flow/settings.tcl
 	STEP=extract INPUT=$< SPEF=$@ $(OPENROAD) -log $(BUILD)/eco_extract.log flow/eco.tcl
 
-$(BUILD)/eco_hold.odb: $(BUILD)/eco.spef flow/eco.tcl flow/corners.tcl flow/settings.tcl \
+$(BUILD)/clock.odb: $(BUILD)/eco.spef flow/eco.tcl flow/settings.tcl constraints/func.sdc
+	STEP=clock INPUT=$(BUILD)/route.odb SPEF=$< OUTPUT=$@ SDC=constraints/func.sdc \
+	$(OPENROAD) -log $(BUILD)/clock.log flow/eco.tcl
+
+$(BUILD)/eco_hold.odb: $(BUILD)/clock.odb $(BUILD)/eco.spef flow/eco.tcl flow/corners.tcl flow/settings.tcl \
 		constraints/func.sdc constraints/flow.sdc
-	STEP=hold INPUT=$(BUILD)/route.odb SPEF=$< OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
+	STEP=hold INPUT=$< SPEF=$(BUILD)/eco.spef OUTPUT=$@ REPORTS=$(BUILD)/reports SDC=constraints/flow.sdc \
 	$(OPENROAD) -log $(BUILD)/eco_hold.log flow/eco.tcl
 
 $(BUILD)/eco_hold.spef: $(BUILD)/eco_hold.odb flow/eco.tcl flow/settings.tcl

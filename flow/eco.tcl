@@ -12,6 +12,207 @@ if {$::env(STEP) eq "extract"} {
   exit
 }
 
+# Clock trim on the routed database. The tree is aligned on a trial global
+# route, and the routed clock wires still move single groups by 10 to 15 ps,
+# so the groups are trimmed here by moving clock buffers and gates to other
+# flavors of the same footprint, which keeps every wire and leaves the
+# extraction exact. The session times both corners without derates, as the
+# clock tree check does.
+if {$::env(STEP) eq "clock"} {
+  read_db $::env(INPUT)
+  set block [ord::get_db_block]
+  source $::env(FLOW_DIR)/corners.tcl
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  unset_timing_derate
+
+  # Clock cells from core_clk down, each with the cells and sinks it drives
+  set order {}
+  set children [dict create]
+  set sinks [dict create]
+  set pending [list [list root [[$block findBTerm core_clk] getNet]]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] parent net
+    set pending [lrange $pending 1 end]
+    dict set children $parent {}
+    dict set sinks $parent {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set output Y
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        set output GCLK
+      } else {
+        if {[regexp {^(SDF|DFF)} $master] || [$inst getMaster] eq [[ord::get_db] findMaster $macro_master]} {
+          dict lappend sinks $parent [get_pins [string map {\\ {}} [$inst getName]]/$pin]
+        }
+        continue
+      }
+      dict lappend children $parent $inst
+      lappend order $inst
+      lappend pending [list $inst [[$inst findITerm $output] getNet]]
+    }
+  }
+
+  # Every sink below a cell, the deepest cells first
+  set below [dict create]
+  foreach inst [lreverse $order] {
+    set pins [dict get $sinks $inst]
+    foreach child [dict get $children $inst] {
+      lappend pins {*}[dict get $below $child]
+    }
+    dict set below $inst $pins
+  }
+  set all_pins [dict get $sinks root]
+  foreach inst [dict get $children root] {
+    lappend all_pins {*}[dict get $below $inst]
+  }
+
+  # Late rising arrival at one corner, in ps
+  proc corner_arrival {pin corner} {
+    # The property query brings the arrivals up to date after a swap
+    get_property $pin arrival_max_rise
+    set vertex [lindex [$pin vertices] 0]
+    set iterator [sta::Vertex_path_iterator $vertex rise max]
+    set arrival {}
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[lindex [$path tag] 1] eq $corner} {
+        set arrival [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $iterator finish
+    if {$arrival eq {}} {
+      error "clock: no $corner arrival at [get_full_name $pin]"
+    }
+    return $arrival
+  }
+  # Earliest and latest arrival at SS, then at FF
+  proc arrival_range {pins} {
+    set range {}
+    foreach corner {slow fast} {
+      set values [lmap pin $pins {corner_arrival $pin $corner}]
+      lappend range [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+    }
+    return $range
+  }
+  proc mean_arrival {pins} {
+    set values [lmap pin $pins {corner_arrival $pin slow}]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  proc output_slew {inst} {
+    set slew 0.0
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $slew
+  }
+  proc report_trim {label pins} {
+    lassign [arrival_range $pins] slow_low slow_high fast_low fast_high
+    puts [format "clock: %s, %d sinks, SS %.1f to %.1f ps (skew %.1f, mean %.1f), FF %.1f to %.1f ps (skew %.1f)" \
+      $label [llength $pins] $slow_low $slow_high [expr {$slow_high - $slow_low}] [mean_arrival $pins] \
+      $fast_low $fast_high [expr {$fast_high - $fast_low}]]
+  }
+  proc flavor_masters {inst direction} {
+    set flavors {SL L R}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem flavor]} {
+      return {}
+    }
+    set index [lsearch $flavors $flavor]
+    set names [expr {$direction eq "slower" ? [lrange $flavors [expr {$index + 1}] end] \
+      : [lreverse [lrange $flavors 0 [expr {$index - 1}]]]}]
+    set masters {}
+    foreach name $names {
+      set master [[ord::get_db] findMaster $stem$name]
+      if {$master ne "NULL"} {
+        lappend masters $master
+      }
+    }
+    return $masters
+  }
+  report_trim "before the trim" $all_pins
+  set original [dict create]
+  foreach inst $order {
+    dict set original [$inst getName] [$inst getMaster]
+  }
+
+  # Late groups first: a cell above the latest sinks that has a faster
+  # flavor takes it where the earliest sink below it stays in the window
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [arrival_range $all_pins] slow_low latest_slow fast_low latest_fast
+    set faster 0
+    foreach inst $order {
+      if {![llength [flavor_masters $inst faster]]} continue
+      set pins [dict get $below $inst]
+      if {![llength $pins]} continue
+      lassign [arrival_range $pins] low high fast_low fast_high
+      if {$high < $latest_slow - $clock_trim_late && $fast_high < $latest_fast - $clock_trim_late} continue
+      set master [$inst getMaster]
+      foreach candidate [flavor_masters $inst faster] {
+        $inst swapMaster $candidate
+        lassign [arrival_range $pins] new_low new_high new_fast_low new_fast_high
+        if {$new_low < $latest_slow - $clock_trim_window || $new_fast_low < $latest_fast - $clock_trim_window} {
+          $inst swapMaster $master
+          break
+        }
+        set master $candidate
+        incr faster
+      }
+    }
+    report_trim "round $round, $faster faster flavors on late groups" $all_pins
+    if {!$faster} break
+  }
+
+  # Then from the sinks up: a cell with sinks under the window and room
+  # below the latest clock pin takes the fastest slower flavor that lifts
+  # them into the window, or else the slowest that keeps the room. Cells
+  # near the sinks go first, so that each group is lifted by about what it
+  # lacks.
+  lassign [arrival_range $all_pins] slow_low latest_slow fast_low latest_fast
+  set floor_slow [expr {$latest_slow - $clock_trim_window}]
+  set floor_fast [expr {$latest_fast - $clock_trim_window}]
+  foreach inst [lreverse $order] {
+    set candidates [flavor_masters $inst slower]
+    if {![llength $candidates]} continue
+    set pins [dict get $below $inst]
+    if {![llength $pins]} continue
+    lassign [arrival_range $pins] low high fast_low fast_high
+    if {($low >= $floor_slow && $fast_low >= $floor_fast) || $high >= $latest_slow || $fast_high >= $latest_fast} continue
+    set chosen [$inst getMaster]
+    foreach candidate $candidates {
+      $inst swapMaster $candidate
+      lassign [arrival_range $pins] new_low new_high new_fast_low new_fast_high
+      if {$new_high > $latest_slow || $new_fast_high > $latest_fast || [output_slew $inst] > $clock_trim_slew} {
+        break
+      }
+      set chosen $candidate
+      if {$new_low >= $floor_slow && $new_fast_low >= $floor_fast} break
+    }
+    $inst swapMaster $chosen
+  }
+
+  set changed 0
+  foreach inst $order {
+    set before [dict get $original [$inst getName]]
+    if {[$inst getMaster] ne $before} {
+      puts "clock: [$inst getName] [$before getName] to [[$inst getMaster] getName]"
+      incr changed
+    }
+  }
+  report_trim "$changed cells to other flavors" $all_pins
+  write_db $::env(OUTPUT)
+  exit
+}
+
 # recover_vt checks each swapped cell's own slack while the other swaps of
 # its pass are still being timed, and a path also slows through a swapped
 # cell that only loads it: in the sixth release 1.1 build its 80 ps pass

@@ -150,6 +150,15 @@ set eco_hold_recovery 12
 set eco_vt_thresholds {200 120 80 50}
 set eco_vt_floor 20
 
+# Clock trim: groups within clock_trim_late of the latest clock pin take
+# faster flavors, then early groups come up to clock_trim_window below it,
+# at SS and at FF. The window leaves 6 ps of the 40 ps skew bound for the
+# touch-up's new signal wires beside the kept clock wires. The slew bound at
+# SS keeps a slower leaf well inside the 60 ps clock slew limit at TT.
+set clock_trim_late 5
+set clock_trim_window 34
+set clock_trim_slew 60
+
 # Hold repair cells, LVT and RVT
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
