@@ -435,11 +435,28 @@ The flow then reshapes what the builder left, in this order:
   buffer) that is early by more than 15 ps gets a BUFx2 in front of its
   gate or leaf buffer. A late group loses a delay buffer above it that
   drives nothing else; failing that, it moves up one level in the first
-  pass, and in later passes its gate's BUFx4 leaves become BUFx8.
+  pass, and in later passes its gate's BUFx4 leaves become BUFx8. The
+  passes are timed on a global route of the whole block, which each pass
+  updates. Placement estimates take every clock net as a Steiner tree on
+  M5 and missed trunk nets routed round their neighbours by up to 20 ps.
 - SRAMs. Each SRAM gets a buffer of its own beside the nearest leaf, with
   BUFx2 delay cells that bring it to about 10 ps ahead of the mean register
   arrival; the early clock takes part of the SRAM inputs' hold off the
   hold buffers.
+
+The global route of the tree stage is not the one that the block is
+routed on, and single groups still move by 10 to 15 ps between the two,
+so the routed tree is trimmed before the hold touch-up (flow/eco.tcl, step
+``clock``). The trim times every flop and SRAM clock pin on the routed
+extraction at SS and at FF, without derates, as the clock check does.
+Clock cells above the latest pins first take faster flavors where that
+keeps their subtree inside the window. Then, from the sinks up, a cell
+whose pins lie more than 34 ps below the latest takes the fastest slower
+flavor (LVT, then RVT) that lifts them into the window without passing the
+latest pin or a clock slew of 60 ps at SS. Flavors share footprint and
+pins, so the trim keeps every wire and the extraction stays exact. The
+6 ps left of the bound cover the touch-up's new signal wires beside the
+kept clock wires.
 
 SLVT clock buffers and gates draw about 1.5 to 1.8 times the internal power
 of LVT ones on every edge, so the first release 1.1 build's SLVT tree, with
@@ -456,16 +473,13 @@ check-clocks``) applies the project's own limits at SS and FF. The skew over
 every flop and SRAM clock pin must be at most 40 ps, and each SRAM clock pin
 must lie within 44.5 ps (a twentieth of the period) of the mean flop
 arrival. Release 1.0 allowed 88.9 ps of skew, a tenth of the period, and
-read 64.9 ps at SS and 44.3 ps at FF. Release 1.1 reads 34.7 ps at SS and
-26.3 ps at FF, with its SRAM pins within 18.6 and 11.6 ps of the flop mean,
-and a mean flop insertion delay at SS of 161.5 ps (``make views-clock``),
-21% below release 1.0's 205.6 ps (run record Release 1.1 builds, section
-Release build). Release 1.2, whose table enable gave a new netlist and so
-a new placement, reads 59.9 ps at SS and 49.2 ps at FF, over the limit,
-with its SRAM pins within 10.7 and 8.7 ps of the flop mean and a mean flop
-insertion delay at SS of 163.4 ps. The tree steps above were tuned on
-release 1.1's placement and were not tuned again for it (run record
-Release 1.2 builds).
+read 64.9 ps at SS and 44.3 ps at FF. The project also aims at a mean flop
+insertion delay at SS 20% below release 1.0's 205.6 ps, at most 164.5 ps
+(``make views-clock``). Release 1.3 reads 34.0 ps of skew at SS and
+34.2 ps at FF, with its SRAM pins within 11.8 and 9.1 ps of the flop mean,
+and a mean flop insertion delay at SS of 167.7 ps, 3.2 ps over the goal.
+No tree tried on its placement met both the skew bound and the goal (run
+record Release 1.3 builds).
 
 Reset
 -----
@@ -766,8 +780,8 @@ Release 1.1, whose tree has sized leaves and one stage fewer, placed
 touch-up, and the tree's 764 buffers among them (run record Release 1.1
 builds, sections Sixth build and Release build). Its ECO keeps every hold
 cell, since the rounds that removed the cells which the routed wires no
-longer need are out of the chain. Release 1.2 placed 43,707, with 1,830
-hold cells (run record Release 1.2 builds).
+longer need are out of the chain. Release 1.3 placed 43,748, with 1,770
+hold cells (run record Release 1.3 builds).
 
 Floorplan
 ---------
@@ -1095,11 +1109,12 @@ the 20 ps floor. Since the placement columns it runs last, after the hold
 touch-up, which routes the block again when it adds a buffer, and a final
 step puts back every swapped cell that lies on a path under the floor or
 loads one of its nets (flow/eco.tcl). The clock tree's buffers and gates
-keep their flavor, since the tree's arrivals were balanced with them. No
+keep the flavor that the clock trim left them, since the tree's arrivals
+were balanced with them. No
 wire changes, so the touched-up database's extraction times the result
 (runs/eco_kept_wires.rst; run record Release 1.1 builds, sections Sixth
-build and Release build: 33,189 cells moved in release 1.1, and 33,652 in
-release 1.2). Where a path lies under the floor before the recovery, its
+build and Release build: 33,189 cells moved in release 1.1, and 33,599 in
+release 1.3). Where a path lies under the floor before the recovery, its
 data cells first move to the next faster flavor, and any that lie on or
 load a hold path under 8 ps at FF go back (``speed_up_vt``).
 

@@ -87,4 +87,10 @@ release_1_2, release build            global route               14.1      0.0  
 release_1_2, release build            detailed route, extracted  19.0      0.0       -1.5         --        0            --
 release_1_2, release build            hold touch-up, rerouted    21.6      0.0       7.7          --        0            --
 release_1_2, release build            sign-off, release          20.0      0.0       9.6          0         0            24,985 um2 core, 58.60% used
+release_1_3, trial A                  clock tree                 -2.7      -2.7      14.6         --        --           24,985 um2 core, 58.41% used
+release_1_3, trial A                  global route               13.0      0.0       10.0         0         --           24,985 um2 core, 58.61% used
+release_1_3, trial A                  detailed route, extracted  --        --        --           --        0            --
+release_1_3, trial E                  clock trim, extracted      --        --        --           --        0            --
+release_1_3, release build            hold touch-up, rerouted    14.7      0.0       7.8          --        0            --
+release_1_3, release build            sign-off, release          20.1      0.0       8.9          0         0            24,985 um2 core, 58.61% used
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================
