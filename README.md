@@ -22,12 +22,13 @@ release 1.0's.
 
 ## Status
 
-**Release 1.3, commit 1b92abd, is the current release, and it signs off.**
-In a fresh clone with an empty build folder, `make signoff RECORD=--record`
-passed every stage, the sign-off run and every own check, and `signoff run
+**Release 1.3, commit 1b92abd, is the current release. It passes sign-off
+and every own check, and misses one project goal.** In a fresh clone with
+an empty build folder, `make signoff RECORD=--record` passed every stage,
+the sign-off run and every own check, and `signoff run
 signoff/route_computer.toml --release` then gave `SIGNOFF PASS
 route_computer: 29 passed` (run record Release 1.3 builds, section Release
-build). It has the RTL of release 1.2, whose table macros stay disabled
+build), so it is signed off as the requirements define it. It has the RTL of release 1.2, whose table macros stay disabled
 from a scan shift until the block reset holds (Route computer interface,
 section Scan). Its clock tree is aligned on a global route and trimmed on
 the routed database (Route computer design, section Clocking), and
