@@ -434,22 +434,32 @@ views-readback-optimistic-bad:
 	$(call readback,$(READBACK)_optimistic,$(VIEWS)/route_computer.lef,tests/cases/nic_top.v,$(READBACK)_optimistic)
 
 # Clock insertion delay at the flops and SRAM clock pins, on the final
-# database with its SPEF, one corner a session
-.PHONY: views-clock
-views-clock:
+# database with its SPEF, one corner a session. It fails when the mean flop
+# insertion delay at SS is over the goal of the plan, section Clocking. The
+# -bad run adds 10 ps of source latency to the clock and must fail.
+VIEWS_CLOCK_GOAL_SLOW := 164.5
+define views_clock
 	test -f $(FINAL)/route_computer.odb && test -f $(FINAL)/route_computer.spef || \
 	  { echo "views-clock: FAIL, no final database or SPEF"; exit 1; }
 	mkdir -p $(READBACK)
 	status=0; for corner in slow fast; do \
 	  CORNER=$$corner INPUT=$(FINAL)/route_computer.odb SPEF=$(FINAL)/route_computer.spef SDC=constraints/func.sdc \
-	    OUT=$(READBACK) $(READBACK_OPENROAD) -log $(READBACK)/clock_$$corner.log flow/readback_clock.tcl > /dev/null || status=1; \
-	  grep -E '^readback|rror' $(READBACK)/clock_$$corner.log; \
+	    FLOP_MEAN_GOAL=$$(test $$corner = slow && echo $(VIEWS_CLOCK_GOAL_SLOW)) BREAK=$(1) \
+	    OUT=$(READBACK) $(READBACK_OPENROAD) -log $(READBACK)/clock_$(2)$$corner.log flow/readback_clock.tcl > /dev/null || status=1; \
+	  grep -E '^readback|rror' $(READBACK)/clock_$(2)$$corner.log; \
 	done; exit $$status
+endef
+.PHONY: views-clock views-clock-bad
+views-clock:
+	$(call views_clock,,)
+
+views-clock-bad:
+	$(call views_clock,tests/cases/clock_source_latency.tcl,bad_)
 
 # Every stage that is out of date (all of them from a clean checkout),
 # sign-off, then the project's own checks (make targets named in
 # OWN_CHECKS). RECORD=--record writes the figures to runs/signoff.csv.
-OWN_CHECKS ?= check-floorplan own-checks views-readback
+OWN_CHECKS ?= check-floorplan own-checks views-readback views-clock
 RECORD ?=
 .PHONY: signoff
 signoff:

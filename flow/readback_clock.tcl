@@ -29,6 +29,10 @@ close $sdc_out
 set clock_tree_built 1
 read_sdc $::env(OUT)/clock_$corner.sdc
 unset_timing_derate
+# A broken input from tests/cases, for the check's own test
+if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
+  source $::env(BREAK)
+}
 
 set arrivals [dict create flop {} sram {}]
 foreach pin [all_registers -clock_pins] {
@@ -64,3 +68,20 @@ foreach kind {flop sram} {
 }
 puts [format "readback clock %s: skew %.1f ps over every flop and SRAM clock pin" \
   $corner [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+
+# The goal on the mean flop insertion delay, where one is given for this corner
+if {[info exists ::env(FLOP_MEAN_GOAL)] && $::env(FLOP_MEAN_GOAL) ne ""} {
+  set values [dict get $arrivals flop]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {![string is double -strict $::env(FLOP_MEAN_GOAL)]} {
+    puts "readback clock $corner: FAIL: goal '$::env(FLOP_MEAN_GOAL)' is not a number"
+    exit 1
+  }
+  if {$mean > $::env(FLOP_MEAN_GOAL)} {
+    puts [format "readback clock %s: FAIL: mean flop insertion delay %.1f ps, over the goal of %.1f ps" \
+      $corner $mean $::env(FLOP_MEAN_GOAL)]
+    exit 1
+  }
+  puts [format "readback clock %s: pass: mean flop insertion delay %.1f ps, at most %.1f ps" \
+    $corner $mean $::env(FLOP_MEAN_GOAL)]
+}
