@@ -480,8 +480,9 @@ proc insert_clock_delay {inst pin_name master name} {
   $delay setPlacementStatus PLACED
 }
 
-# Delay cells bring early register groups up to the mean register arrival,
-# and each SRAM's own buffer to macro_clock_lead ahead of it, inside the
+# Delay cells bring register groups that are more than one delay step early
+# up to the mean register arrival, and each SRAM's own buffer to
+# macro_clock_lead ahead of it, inside the
 # clock tree check's bound of a twentieth of a period. The early SRAM
 # clock still takes part of the SRAM inputs' 50 ps hold off the hold
 # buffers.
@@ -517,7 +518,12 @@ for {set pass 0} {$pass < 6} {incr pass} {
   global_route -start_incremental
   set inserted 0
   dict for {key group_mean} $group_means {
-    if {$group_mean < $mean - $clock_align_step / 2.0} {
+    # A delay cell lifts its group by a whole step. A group less than a step
+    # early is left to the clock trim on the routed database, which lifts it
+    # by what it lacks there: with half a step as the bound, release 1.3's
+    # tree had 28 delay cells, and groups half a step early came out half a
+    # step late.
+    if {$group_mean < $mean - $clock_align_step} {
       lassign $key name pin_name
       insert_clock_delay [$block findInst $name] $pin_name $align_master clock_align_[incr align_cells]
       incr inserted
@@ -552,6 +558,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   # since a moved pin loads the net above it and delays the groups there.
   set hoisted 0
   set upsized 0
+  set direct_gates 0
   dict for {key group_mean} $group_means {
     if {$group_mean <= $mean + $clock_align_step / 2.0 || [dict exists $delayed_groups $key]} continue
     lassign $key name pin_name
@@ -569,6 +576,44 @@ for {set pass 0} {$pass < 6} {incr pass} {
       }
       if {$grown} {
         incr upsized
+        continue
+      }
+      # A late gate whose leaves are grown already drives its registers
+      # itself, where it has at most clock_direct_registers of them: the
+      # leaf level goes, and nothing above the gate sees the change.
+      set gated_net [[$inst findITerm GCLK] getNet]
+      set leaves {}
+      set registers {}
+      set direct 1
+      foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set leaf [$iterm getInst]
+        if {[[$leaf getMaster] getName] ni $buffer_masters} {
+          set direct 0
+          break
+        }
+        lappend leaves $leaf
+        foreach register [[[$leaf findITerm Y] getNet] getITerms] {
+          if {![$register isInputSignal]} continue
+          if {![string match SDF* [[[$register getInst] getMaster] getName]]} {
+            set direct 0
+          }
+          lappend registers $register
+        }
+      }
+      if {$direct && $pass > 1 && [llength $leaves] && [llength $registers] <= $clock_direct_registers} {
+        foreach leaf $leaves {
+          set output [[$leaf findITerm Y] getNet]
+          foreach register [$output getITerms] {
+            if {[$register isInputSignal]} {
+              $register disconnect
+              $register connect $gated_net
+            }
+          }
+          odb::dbInst_destroy $leaf
+          odb::dbNet_destroy $output
+        }
+        incr direct_gates
         continue
       }
     }
@@ -602,8 +647,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set spread [lsort -real [dict values $group_means]]
   puts [format "cts: pass %d, register mean %.1f ps, %d groups from %.1f to %.1f ps, %d delays in, %d out" \
     $pass $mean [dict size $group_means] [lindex $spread 0] [lindex $spread end] $inserted [llength [lsort -unique $late_delays]]]
-  puts "cts: pass $pass, $upsized late gates with larger leaves, $hoisted late groups moved up one level"
-  incr inserted [expr {[llength [lsort -unique $late_delays]] + $hoisted + $upsized}]
+  puts "cts: pass $pass, $upsized late gates with larger leaves, $direct_gates driving their registers, $hoisted late groups moved up one level"
+  incr inserted [expr {[llength [lsort -unique $late_delays]] + $hoisted + $upsized + $direct_gates}]
   foreach entry $macro_clocks {
     set inst [lindex $entry 0]
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]

@@ -82,6 +82,9 @@ set gate_masters {64 ICGx5_ASAP7_75t_SL}
 # A BUFx2 in front of a clock gate or leaf buffer delays it by about 30 ps at SS
 set clock_align_delay BUFx2_ASAP7_75t_L
 set clock_align_step 30
+# A late gate whose leaves are grown drives its registers itself when it has
+# at most this many (the health word and feedback queue gates have 16 and 21)
+set clock_direct_registers 24
 set far_sink_distance 45
 set far_sink_buffer BUFx8_ASAP7_75t_SL
 # Each SRAM's clock leads the register mean by about 10 ps. With 30 ps, the
@@ -152,11 +155,12 @@ set eco_vt_floor 20
 
 # Clock trim: groups within clock_trim_late of the latest clock pin take
 # faster flavors, then early groups come up to clock_trim_window below it,
-# at SS and at FF. The window leaves 6 ps of the 40 ps skew bound for the
-# touch-up's new signal wires beside the kept clock wires. The slew bound at
+# at SS and at FF. The window leaves 3 ps of the 40 ps skew bound for the
+# touch-up's new signal wires beside the kept clock wires, which moved the
+# skew by 0.3 ps at FF and none at SS in release 1.3. The slew bound at
 # SS keeps a slower leaf well inside the 60 ps clock slew limit at TT.
 set clock_trim_late 5
-set clock_trim_window 34
+set clock_trim_window 37
 set clock_trim_slew 60
 
 # Hold repair cells, LVT and RVT
