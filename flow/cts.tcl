@@ -500,7 +500,59 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50
+# Second-level nets shared with a twin
+# In release 1.3 the second-level buffer of the upper left drove 20 loads
+# over 71 x 48 um, with an output slew of 61 ps at SS against 24 to 33 ps
+# for the other three, and its far loads set the top of the skew window.
+# After the first pass's moves, a net on the root net with more than
+# clock_trunk_loads loads gets a twin of its driver beside it, fed from the
+# root net, which takes the farther half of the loads: each driver then
+# carries half the load, no level is added, and the root net gains one pin.
+set root_net [[[$block findInst clkbuf_0_core_clk] findITerm Y] getNet]
+proc share_trunks {} {
+  global block buffer_masters root_net clock_trunk_loads clock_root_buffer
+  set shared 0
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] getName] ni $buffer_masters} continue
+    set net [[$driver findITerm Y] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        lappend loads [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      }
+    }
+    if {[llength $loads] <= $clock_trunk_loads} continue
+    set loads [lsort -integer -index 1 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name [$driver getName]_twin
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $root_net
+    [$twin findITerm Y] connect $twin_net
+    foreach entry $far {
+      set load [lindex $entry 0]
+      $load disconnect
+      $load connect $twin_net
+    }
+    $twin setLocation $driver_x $driver_y
+    $twin setPlacementStatus PLACED
+    puts [format "cts: %s takes %d of the %d loads of %s" $name [llength $far] [llength $loads] [$net getName]]
+    incr shared
+  }
+  return $shared
+}
+
 for {set pass 0} {$pass < 6} {incr pass} {
+  if {$pass == 1} {
+    global_route -start_incremental
+    share_trunks
+    global_route -end_incremental
+  }
   estimate_parasitics -global_routing
   set total 0.0
   set count 0
@@ -675,7 +727,10 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 # M4 to M7. The width stays at the minimum, because the width tables of M4
 # to M7 allow no width between one and five times the minimum.
 create_ndr -name clock_trunk -spacing $clock_ndr_spacing
-set trunk_nets 0
+# The net from the core_clk port to the root buffer has no driving
+# instance, and takes the rule too
+assign_ndr -ndr clock_trunk -net [[[$block findBTerm core_clk] getNet] getName]
+set trunk_nets 1
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]

@@ -85,6 +85,8 @@ set clock_align_step 30
 # A late gate whose leaves are grown drives its registers itself when it has
 # at most this many (the health word and feedback queue gates have 16 and 21)
 set clock_direct_registers 24
+# A net on the root net with more loads than this shares them with a twin
+set clock_trunk_loads 10
 set far_sink_distance 45
 set far_sink_buffer BUFx8_ASAP7_75t_SL
 # Each SRAM's clock leads the register mean by about 10 ps. With 30 ps, the
