@@ -726,11 +726,12 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 # Trunk nets (those that drive other clock buffers) keep twice the spacing on
 # M4 to M7. The width stays at the minimum, because the width tables of M4
 # to M7 allow no width between one and five times the minimum.
+# The net from the core_clk port to the root buffer has no driving instance
+# and keeps the default rule: with the trunk rule the router reads a
+# spacing violation between the core_clk pin and the scan_en pin 0.024 um
+# beside it, which the rerouting rounds of the hold touch-up cannot clear.
 create_ndr -name clock_trunk -spacing $clock_ndr_spacing
-# The net from the core_clk port to the root buffer has no driving
-# instance, and takes the rule too
-assign_ndr -ndr clock_trunk -net [[[$block findBTerm core_clk] getNet] getName]
-set trunk_nets 1
+set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
