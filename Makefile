@@ -325,7 +325,7 @@ $(FINAL)/route_computer.odb: $(BUILD)/power.odb flow/finish.tcl flow/corners.tcl
 # The routed block's picture in doc/: the final stage's picture at half size, in 64 colors
 .PHONY: layout-picture
 layout-picture: $(FINAL)/route_computer.odb
-	convert $(FINAL)/route_computer.png -resize 50% -colors 64 PNG8:doc/route_computer_1_3.png
+	convert $(FINAL)/route_computer.png -resize 50% -colors 64 PNG8:doc/route_computer_1_4.png
 
 # The layer map's LEF paths count from the DEF's folder, so the technology
 # file is written there.
