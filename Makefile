@@ -436,7 +436,7 @@ views-readback-optimistic-bad:
 # Clock insertion delay at the flops and SRAM clock pins, on the final
 # database with its SPEF, one corner a session. It fails when the mean flop
 # insertion delay at SS is over the goal of the plan, section Clocking. The
-# -bad run adds 10 ps of source latency to the clock and must fail.
+# -bad run adds 50 ps of source latency to the clock and must fail.
 VIEWS_CLOCK_GOAL_SLOW := 164.5
 define views_clock
 	test -f $(FINAL)/route_computer.odb && test -f $(FINAL)/route_computer.spef || \

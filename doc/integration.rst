@@ -5,27 +5,26 @@ The NIC top carries two instances of ``route_computer``, one for each 400
 Gb/s fabric port. Each is a flat ASAP7 macro with one clock, ``core_clk``,
 and the same GDS, abstract, timing models, parasitics, netlist and SDC serve
 both. These notes give what the top needs to place, power, clock and time
-them. The figures come from release 1.3 (commit 1b92abd, run record Release
-1.3 builds, section Release build), from its final database and the views
-that ``make views`` writes from it. That build started with a fresh clone
-and an empty build folder and ran on 8 threads from 13:45 to 15:44 UTC on
-2026-12-27, first ``make signoff RECORD=--record`` and then ``signoff run
-signoff/route_computer.toml --release``. Within ``make signoff`` the
-sign-off run ended in ``SIGNOFF PASS route_computer: 28 passed``, and the
-project's own checks and the views read-back after it all passed, the clock
-check among them, so ``make signoff`` ended at 15:36 without an error. The
-release run on the same database ended in ``SIGNOFF PASS route_computer:
-29 passed``. ``make views-clock``, which ``make signoff`` does not run, was
-run afterwards in the same clone on the final database. The mean flop
-insertion delay at SS misses the project's goal by 3.2 ps (Clock), and that
-miss stands in the pending list of the sign-off configuration. Release 1.3
-is the current release, and release 1.2 (commit 7373cbd) is the one before
-it. Release 1.2's build folder was not
-kept, so release 1.3's abstract was not compared byte for byte with release
-1.2's, but every figure of it in the tables below is the one recorded for
-release 1.2. Each figure names the target that made it. The SRAMs' views
-are typical only, so every figure that rests on an SRAM (its power, its
-clock pin, the paths through it) is an estimate.
+them. The figures come from release 1.4 (commit da8d84f, run record Release
+1.4 builds), from its final database and the views that ``make views``
+writes from it. That build started with a fresh clone and an empty build
+folder and ran ``make signoff RECORD=--record`` on 8 threads from 19:47 to
+21:17 UTC on 2026-12-27. Within it the sign-off run ended in ``SIGNOFF PASS
+route_computer: 28 passed``, the project's own checks after it all passed
+(``check-floorplan``, ``check-scan``, ``check-scan-tables``,
+``check-scan-reset``, ``check-xprop``, ``check-vt``, ``check-clocks``,
+``views-readback`` and ``views-clock``), and ``make signoff`` ended
+without an error. ``signoff run signoff/route_computer.toml --release``
+then ran in the same clone on the same database, at commit 1e3f67d, which
+differs only in the emptied pending list of the sign-off configuration and
+the recorded figures. It ended in ``SIGNOFF PASS route_computer: 29
+passed`` at 21:24. Nothing is pending and no goal is missed, so release 1.4
+is signed off. Release 1.4 is the current release, and release 1.3 (commit
+1b92abd) is the one before it. Release 1.4's abstract was compared byte for
+byte with release 1.3's (``cmp`` of the two route_computer.lef files), and
+the two files are identical. Each figure names the target that made it.
+The SRAMs' views are typical only, so every figure that rests on an SRAM
+(its power, its clock pin, the paths through it) is an estimate.
 
 Views
 -----
@@ -180,12 +179,12 @@ It lands on the M9 straps from above, through V9 from Pad straps that cross
 them, or with straps of its own placed exactly on the pins, which needs the
 top's M9 pitch and offset to match the table.
 
-On the sustained workload at TT the block draws 61.20 mW, which is 87 mA at
+On the sustained workload at TT the block draws 61.16 mW, which is 87 mA at
 0.7 V for each instance (``signoff run``, power check, test ``workload``).
 The six SRAMs take 38.71 mW of it, sign-off's macro power with the 3 mW
 each that the specification gives counted in. The logic takes the other
-22.49 mW: 4.72 mW in the clock network, 7.51 mW in the registers and
-10.26 mW in the combinational cells. These figures include leakage, which
+22.44 mW: 4.71 mW in the clock network, 7.52 mW in the registers and
+10.21 mW in the combinational cells. These figures include leakage, which
 comes to 0.82 mW for the whole block.
 
 The block's static drop, with ideal supplies on its six M9 straps of each
@@ -199,8 +198,8 @@ and 0.89% (6.25 mV) on VSS at each instance.
 Clock
 -----
 
-``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 16.7
-fF at SS and 17.7 fF at FF (the timing models). The insertion delay below
+``core_clk`` enters on M5 at x 65.772 um on the south edge. Its pin is 14.8
+fF at SS and 15.8 fF at FF (the timing models). The insertion delay below
 runs from an ideal edge at the pin, on the final database with its SPEF,
 one corner a session, without derates (``make views-clock``). It takes the
 early and the late arrival at every pin, so its skew column is wider than
@@ -217,52 +216,61 @@ the clock check's below, which takes the late arrival alone.
      - SRAM clk max
      - Skew, all sinks
    * - SS
-     - 149.0
-     - 193.8
-     - 167.7
+     - 135.5
+     - 182.0
+     - 154.1
+     - 140.4
      - 152.3
-     - 172.3
-     - 44.8
+     - 46.4
    * - FF
-     - 104.0
-     - 143.8
-     - 119.4
-     - 108.4
-     - 125.7
-     - 39.7
+     - 91.1
+     - 133.5
+     - 108.0
+     - 99.7
+     - 110.1
+     - 42.4
 
-At SS the flop mean is 37.9 ps (18.4%) below release 1.0's 205.6 ps (run
-record Hand-off views read back). The project's target is at most
-164.5 ps, 20% below release 1.0, so release 1.3 misses it by 3.2 ps.
+The project's goal is a mean flop insertion delay at SS of at most
+164.5 ps, 20% below release 1.0's 205.6 ps (run record Hand-off views read
+back), and ``make views-clock`` fails above it. Release 1.4 reads 154.1 ps,
+10.4 ps below the goal.
 
 The tree is built of SLVT buffers, with a BUFx16f trunk and leaf buffers
 sized for their registers (BUFx4 or BUFx8), and the builder's topmost delay
 buffer on each register's path is taken out, so every register's clock
-passes one stage fewer. The register groups are aligned with timing on a
-global route of the whole block, and after the detailed route the routed
-tree is trimmed on its extraction at SS and FF by moving clock buffers and
-gates between Vt flavors, which keeps every wire (Route computer design,
-section Clocking). In the release build the trim (``make eco``) moved 53
-SLVT buffers and gates to LVT or RVT and one of the alignment's BUFx2 delay
-cells to SLVT. Each SRAM clock is set to lead the flop mean by about 10 ps.
-The six SRAM pins arrive 5.6 ps ahead of the flop mean on average at SS,
-from 15.4 ps ahead to 4.6 ps behind it, and at FF 2.3 ps ahead on average,
-from 11.0 ps ahead to 6.3 ps behind.
+passes one stage fewer. A second-level net with more than 10 loads gets a
+BUFx16f twin beside its driver, fed from the root net, which takes the
+farther half of the loads without adding a level. The register groups are
+aligned with timing on a global route of the whole block, and only a group
+that is early by a whole delay step (30 ps) gets a BUFx2 delay cell. After
+the detailed route the routed tree is trimmed on its extraction at SS and
+FF to a window of 37 ps below the latest clock pin, by moving clock buffers
+and gates between Vt flavors, which keeps every wire (Route computer
+design, section Clocking). In the release build one second-level net got a
+twin that took 10 of its 20 loads, and the alignment put in one BUFx2
+(``make cts``). The trim (``make eco``) moved 51 SLVT buffers and gates to
+LVT (37) or RVT (14) and none to a faster flavor. Its own report gives a
+skew of 36.7 ps at SS and 36.8 ps at FF after the trim, against 50.5 and
+43.4 ps before it. Each SRAM clock has a buffer of its own with one BUFx2
+delay cell and is set to lead the flop mean by about 10 ps. The six SRAM
+pins arrive 7.5 ps ahead of the flop mean on average at SS, from 13.7 to
+1.8 ps ahead, and at FF 3.1 ps ahead on average, from 8.3 ps ahead to
+2.1 ps behind.
 
 The project's clock check (``make check-clocks``) keeps the SDC's BUFx2 on
 ``core_clk`` and reads later arrivals than the table, with a flop mean of
-222.9 ps at SS and 143.4 ps at FF. It reads a skew of 34.0 ps at SS and
-34.2 ps at FF over every flop and SRAM clock pin, within the project's
-limit of 40 ps, and every SRAM clock pin is within 11.8 ps (SS) and 9.1 ps
+207.0 ps at SS and 131.5 ps at FF. It reads a skew of 37.0 ps at SS and
+36.9 ps at FF over every flop and SRAM clock pin, within the project's
+limit of 40 ps, and every SRAM clock pin is within 9.1 ps (SS) and 6.5 ps
 (FF) of the flop mean, against its limit of 44.5 ps. It passes at both
 corners.
 
 The timing models assume a source latency of 0 and an ideal edge at the
 pin, and fold the insertion delay into every arc. They also give the tree
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` (149.0 and 193.8 ps
-at SS, 104.0 and 143.8 ps at FF, rising edge), and state in their
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` (135.5 and 182.0 ps
+at SS, 91.1 and 133.5 ps at FF, rising edge), and state in their
 ``comment`` the mean register arrival that the port budgets count from
-(168.0 ps at SS, 119.6 ps at FF, from an ideal edge at the pin and without
+(154.4 ps at SS, 108.2 ps at FF, from an ideal edge at the pin and without
 derates). The top balances its own registers at the block's ports to that
 mean, counted from the clock's arrival at the instance's ``core_clk`` pin.
 
@@ -286,13 +294,13 @@ the top keeps the driving cell on ``core_clk``, moves the reference to the
 instance's clock pin and adds the mean register arrival with the derate of
 that side. For ``u_rc0`` at SS, for example::
 
-    set_input_delay  -max [expr {360 + 1.05 * 168.0}] -clock core_clk \
+    set_input_delay  -max [expr {360 + 1.05 * 154.4}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
-    set_input_delay  -min [expr {0.95 * 168.0}] -clock core_clk \
+    set_input_delay  -min [expr {0.95 * 154.4}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_dest*]
-    set_output_delay -max [expr {400 - 1.05 * 168.0}] -clock core_clk \
+    set_output_delay -max [expr {400 - 1.05 * 154.4}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
-    set_output_delay -min [expr {-0.95 * 168.0}] -clock core_clk \
+    set_output_delay -min [expr {-0.95 * 154.4}] -clock core_clk \
         -reference_pin [get_pins u_rc0/core_clk] [get_ports rc0_req_ready]
 
 The top also keeps the 5% cell derate on the models, which scales their
@@ -302,8 +310,8 @@ leaves ``scan_en`` free, as the flat run does (Scan and modes).
 
 ``write_timing_model`` sets the SDC's derates aside while it times the arcs,
 and it times them from an ideal clock edge. The models that it writes read
-up to 45.1 ps of setup (137.9 ps at ``scan_en``) and 32.4 ps of hold better
-than the flat netlist at the inputs at SS, and up to 177.2 ps of hold better
+up to 46.1 ps of setup (137.3 ps at ``scan_en``) and 34.3 ps of hold better
+than the flat netlist at the inputs at SS, and up to 156.2 ps of hold better
 at the outputs, whose single arc is the latest path. ``make views``
 therefore times the two-instance top with those models and the netlist
 flat, in both modes and corners, and flow/model_margins.py adds to each
@@ -332,52 +340,52 @@ port, in either mode or corner.
      - func
      - 360
      - 502
-     - 274.5
-     - 61.5
-     - 101.2
-     - 86.4
-     - 39.7 / 39.7
-     - 14.4 / 21.5
+     - 292.3
+     - 51.7
+     - 114.6
+     - 67.1
+     - 37.5 / 37.5
+     - 23.4 / 26.0
    * - ``resp_ready``
      - func
      - 400
      - 462
-     - 252.1
-     - 52.1
-     - 107.2
-     - 61.5
-     - 22.3 / 22.3
-     - 39.1 / 46.1
+     - 267.2
+     - 42.8
+     - 120.3
+     - 57.5
+     - 22.4 / 22.4
+     - 32.8 / 35.4
    * - ``fb_*``
      - func
      - 490
      - 372
-     - 119.7
-     - 55.5
-     - 61.2
-     - 77.2
-     - 22.9 / 22.9
-     - 30.7 / 37.7
+     - 127.9
+     - 35.7
+     - 66.6
+     - 60.4
+     - 26.6 / 26.6
+     - 37.6 / 40.3
    * - ``scan_en``
      - shift
      - 2000
      - 7973
-     - 2590.2
-     - 19.5
-     - 1283.8
-     - 52.4
-     - 5190.5 / 5190.5
-     - 50.4 / 50.4
+     - 2606.0
+     - 6.3
+     - 1283.3
+     - 34.2
+     - 5189.9 / 5189.9
+     - 58.1 / 58.1
    * - ``scan_in``
      - shift
      - 2000
      - 7973
-     - 56.0
-     - 71.8
-     - -4.3
-     - 89.3
-     - 7729.3 / 7737.0
-     - 11.4 / 11.4
+     - 165.1
+     - 56.7
+     - 37.1
+     - 78.1
+     - 7635.5 / 7643.1
+     - 12.2 / 12.2
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -394,38 +402,38 @@ port, in either mode or corner.
      - func
      - 400
      - 462
-     - 589.8 / 360.7
-     - 314.0 / 204.8
-     - 17.3 / 35.9
-     - 71.6 / 71.6
+     - 539.4 / 347.2
+     - 294.7 / 198.9
+     - 56.0 / 75.2
+     - 76.8 / 76.8
    * - ``resp_*``
      - func
      - 360
      - 502
-     - 525.9 / 336.6
-     - 289.0 / 200.7
-     - 125.4 / 145.8
-     - 67.5 / 67.5
+     - 515.8 / 323.3
+     - 304.4 / 189.2
+     - 121.1 / 140.1
+     - 67.3 / 67.3
    * - ``scan_out``
      - shift
      - 2000
      - 7973
-     - 440.0 / 347.9
-     - 246.5 / 200.9
-     - 7686.5 / 7701.0
-     - 67.6 / 74.6
+     - 422.6 / 340.2
+     - 232.8 / 191.4
+     - 7690.5 / 7704.6
+     - 69.4 / 72.0
 
 The clock to output is taken at 4 fF without derate, the late figure the
 largest of the group and the early one the smallest. The flat run comes
-within 0.6 ps of sign-off's figures. It reads 20.1 ps of setup at SS and
-8.9 ps of hold at FF at the registers, against sign-off's 20.1 and 8.9
-ps, and 35.9 ps of output setup and 151.0 ps of output hold at SS at the
-ports, against sign-off's 36.4 and 151.6 ps.
+within 0.5 ps of sign-off's figures. It reads 20.1 ps of setup at SS and
+12.6 ps of hold at FF at the registers, against sign-off's 20.1 and 12.6
+ps, and 75.2 ps of output setup and 151.3 ps of output hold at SS at the
+ports, against sign-off's 74.8 and 150.9 ps.
 
 With the margins, no port reads better with the models than flat, in
 either mode or corner. Some ports still read worse, and the table gives the
 largest such pessimism in each group, the worst of the two modes, from
-``make views-readback`` on release 1.3.
+``make views-readback`` on release 1.4.
 
 .. list-table:: Pessimism left, model slack below flat slack (ps)
    :header-rows: 1
@@ -437,23 +445,23 @@ largest such pessimism in each group, the worst of the two modes, from
      - FF hold
    * - ``req_*`` inputs
      - 7.7
-     - 0.7
-     - 12.4
-     - 7.1
-   * - ``resp_ready``
-     - 7.6
-     - 0.6
-     - 12.4
+     - 0.9
      - 7.0
+     - 2.7
+   * - ``resp_ready``
+     - 7.7
+     - 0.8
+     - 6.9
+     - 2.6
    * - ``fb_*`` inputs
      - 7.7
-     - 0.7
-     - 12.4
-     - 7.1
+     - 0.9
+     - 6.9
+     - 2.7
    * - ``core_rst_n``
-     - 7.6
+     - 7.7
      - no check
-     - 12.4
+     - 6.9
      - no check
    * - ``scan_en`` (shift)
      - 0.0
@@ -462,46 +470,45 @@ largest such pessimism in each group, the worst of the two modes, from
      - 0.0
    * - ``scan_in``
      - 7.7
-     - 0.7
-     - 12.4
-     - 7.1
+     - 0.9
+     - 6.9
+     - 2.7
    * - ``req_ready``
-     - 18.6
-     - 0.7
-     - 12.4
-     - 7.0
+     - 19.2
+     - 0.8
+     - 9.7
+     - 2.7
    * - ``resp_*`` outputs
-     - 21.7
-     - 0.7
-     - 12.4
-     - 7.1
+     - 21.4
+     - 0.9
+     - 10.4
+     - 2.7
    * - ``scan_out``
-     - 22.1
-     - 0.7
-     - 12.4
-     - 7.1
+     - 21.8
+     - 0.9
+     - 10.5
+     - 2.7
 
 Most of what is left comes from one model serving both modes. The two SDCs
 count their budgets from different reference registers, so a port's
-difference moves by 0.6 to 12.4 ps between ``func`` and ``shift``, and the
+difference moves by 0.8 to 7.7 ps between ``func`` and ``shift``, and the
 margin takes the larger. The inputs read setup as flat in ``func`` and up
-to 12.4 ps pessimistic in ``shift``, and hold as flat in ``shift`` and up
-to 7.1 ps pessimistic in ``func``. At the outputs, setup stays 18.4 to
-22.1 ps pessimistic at SS and 12.3 to 12.4 ps at FF in ``func``. The
-reason given for the earlier builds, that the flat run's reference register
-arrives later than the derated mean that the top uses, was not measured
-again on releases 1.1 to 1.3, whose reference registers differ.
+to 7.7 ps pessimistic in ``shift``, and hold as flat in ``shift`` and up
+to 2.7 ps pessimistic in ``func``. At the outputs, setup stays 19.0 to
+21.8 ps pessimistic at SS and 9.6 to 10.5 ps at FF in ``func``. One
+possible reason, that the flat run's reference register arrives later than
+the derated mean that the top uses, was not measured on release 1.4.
 
 The margins hold for the conditions of the read-back: a BUFx2 on every
 input and on ``core_clk``, which drives both instances, and 4 fF on every
 output. They contain the derates and the difference between the models'
 ideal clock edge and the BUFx2 edge. That edge had about 74 ps of slew at
 the clock pin in the read-back of release 1.0's views (run record Hand-off
-views read back), and the read-backs of releases 1.1 to 1.3 do not
-report it. A top that gives the block's clock pin or inputs slower edges
-should keep a few ps of margin of its own at the inputs, or time the
-boundary flat.
-``core_rst_n`` carries a margin of 136.4 ps at SS, because its one-period
+views read back), and the read-backs of releases 1.1 to 1.4 do not
+report it. A top that gives the block's
+clock pin or inputs slower edges than that BUFx2 should keep a few ps of
+margin of its own at the inputs, or time the boundary flat.
+``core_rst_n`` carries a margin of 124.7 ps at SS, because its one-period
 bound ignores clock latency (Reset), so a top that times the reset as an
 ordinary synchronous input will find it pessimistic by about that much.
 
@@ -517,7 +524,7 @@ accepted in the first cycle of ``req_ready`` is handled normally. The
 minimum reset is ``core_rst_n`` low across two rising edges of
 ``core_clk``. Both SDCs bound the reset
 input to one period at the synchronizer's clear pins and give it no hold
-check; sign-off's recovery slack there is 291 ps at SS (``signoff run``).
+check; sign-off's recovery slack there is 307 ps at SS (``signoff run``).
 The top may share one reset between the two instances or give each its
 own, and the interface specification, section Reset, gives what a reset
 does at the ports.
@@ -533,7 +540,7 @@ reset synchronizer flops, the table enable flop and the SRAMs are not on
 the chains. One load takes 662 cycles, 6.62 us at the 100 MHz shift clock.
 The top can join the chains of the two instances, ``scan_out[c]`` of one
 instance to ``scan_in[c]`` of the other, for 8 chains of 1,324 flops. At FF
-that hop has at least 200.9 ps of clock to output against at most 89.3 ps
+that hop has at least 191.4 ps of clock to output against at most 78.1 ps
 of hold, so with both pins clocked at the same time it needs no hold
 buffer.
 
@@ -564,19 +571,19 @@ must hold ``core_rst_n`` low across two such edges, and it may lower
      - 2,000 ps on every port
 
 ``scan_en`` must be low in functional mode. It reaches every scan flop and
-clock gate, and needs 2,590.2 ps of setup at SS before the clock at the
+clock gate, and needs 2,606.0 ps of setup at SS before the clock at the
 pin (the model with its margin), so it may change only between shift
 cycles. The models carry its arcs and the top holds it by mode. Both SDCs
 are written out from the constraints that sign-off read, with their
 budgets counted from one register's clock pin
-(``gen_lane[14].u_lane.cost[2]`` in ``func``, and
-``u_request_parser.ready`` in ``shift``, where the gated flops have
+(``u_min_tree.g_quad[2].winner[18]`` in ``func``, and
+``u_reset_sync.reset_n`` in ``shift``, where the gated flops have
 no clock in OpenSTA). They suit the block's netlist. With the models, the
 top counts them from the instance's clock pin as given under Port timing.
 With ``scan_en`` held high, OpenSTA passes no edge through the clock gates
 and leaves endpoints unclocked (7,667 of them in the read-back of release
 1.0's views, run record Hand-off views read back, a figure not measured on
-releases 1.1 to 1.3), so in OpenSTA the top times shift with
+releases 1.1 to 1.4), so in OpenSTA the top times shift with
 ``scan_en`` free, as flow/readback_flat.tcl does.
 
 Known limits

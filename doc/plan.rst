@@ -432,13 +432,27 @@ The flow then reshapes what the builder left, in this order:
   gets one level of leaves, one for each cluster of at most 8 registers
   within 20 um.
 - Alignment. A register group (the registers behind one gate or leaf
-  buffer) that is early by more than 15 ps gets a BUFx2 in front of its
-  gate or leaf buffer. A late group loses a delay buffer above it that
-  drives nothing else; failing that, it moves up one level in the first
-  pass, and in later passes its gate's BUFx4 leaves become BUFx8. The
+  buffer) that is early by more than a whole delay step (30 ps) gets a
+  BUFx2 in front of its gate or leaf buffer. A group less early is left to
+  the trim below, which lifts it by what it lacks, where a BUFx2 would
+  have made it up to 15 ps late. A late group loses a delay buffer above
+  it that drives nothing else; failing that, it moves up one level in the
+  first pass, and in later passes its gate's BUFx4 leaves become BUFx8,
+  and then a gate with at most 24 registers drives them itself. The
   passes are timed on a global route of the whole block, which each pass
   updates. Placement estimates take every clock net as a Steiner tree on
   M5 and missed trunk nets routed round their neighbours by up to 20 ps.
+- Crowded second-level nets. The builder's four second-level buffers
+  stand in one row beside the root buffer, and the groups moved up in the
+  first pass load their nets. After that pass, a net on the root net with
+  more than 10 loads gets a BUFx16f beside its driver, fed from the root
+  net. The twin takes the farther half of the loads, and no level is
+  added.
+- Trunk rule. Nets that drive clock buffers keep twice the spacing on M4
+  to M7. The net from the ``core_clk`` port to the root buffer keeps the
+  default rule, because its pin stands 0.024 um from the ``scan_en`` pin
+  and the router reads the trunk rule's spacing there as a violation that
+  it cannot clear.
 - SRAMs. Each SRAM gets a buffer of its own beside the nearest leaf, with
   BUFx2 delay cells that bring it to about 10 ps ahead of the mean register
   arrival; the early clock takes part of the SRAM inputs' hold off the
@@ -451,12 +465,13 @@ so the routed tree is trimmed before the hold touch-up (flow/eco.tcl, step
 extraction at SS and at FF, without derates, as the clock check does.
 Clock cells above the latest pins first take faster flavors where that
 keeps their subtree inside the window. Then, from the sinks up, a cell
-whose pins lie more than 34 ps below the latest takes the fastest slower
+whose pins lie more than 37 ps below the latest takes the fastest slower
 flavor (LVT, then RVT) that lifts them into the window without passing the
 latest pin or a clock slew of 60 ps at SS. Flavors share footprint and
 pins, so the trim keeps every wire and the extraction stays exact. The
-6 ps left of the bound cover the touch-up's new signal wires beside the
-kept clock wires.
+3 ps left of the bound cover the touch-up's new signal wires beside the
+kept clock wires, which moved it by 0.3 ps at SS and 0.1 ps at FF in
+release 1.4.
 
 SLVT clock buffers and gates draw about 1.5 to 1.8 times the internal power
 of LVT ones on every edge, so the first release 1.1 build's SLVT tree, with
@@ -475,11 +490,10 @@ must lie within 44.5 ps (a twentieth of the period) of the mean flop
 arrival. Release 1.0 allowed 88.9 ps of skew, a tenth of the period, and
 read 64.9 ps at SS and 44.3 ps at FF. The project also aims at a mean flop
 insertion delay at SS 20% below release 1.0's 205.6 ps, at most 164.5 ps
-(``make views-clock``). Release 1.3 reads 34.0 ps of skew at SS and
-34.2 ps at FF, with its SRAM pins within 11.8 and 9.1 ps of the flop mean,
-and a mean flop insertion delay at SS of 167.7 ps, 3.2 ps over the goal.
-No tree tried on its placement met both the skew bound and the goal (run
-record Release 1.3 builds).
+(``make views-clock``, which fails over it). Release 1.4 reads 37.0 ps of
+skew at SS and 36.9 ps at FF, with its SRAM pins within 9.1 and 6.5 ps of
+the flop mean, and a mean flop insertion delay at SS of 154.1 ps (run
+record Release 1.4 builds).
 
 Reset
 -----
@@ -563,7 +577,7 @@ from the latest clock arrival to the earliest. A shift path between two
 flops of one leaf has only that leaf's skew, a few picoseconds, where one
 between leaves had up to the tree's skew. The chains make 943 leaf runs, and
 at the tree stage the scan inputs behind a hold cell fell from 3,565 to 2,145
-(runs/tree_scan_hold_recovery.rst). Most of those left are between flops of
+(run record Clock tree, scan order and hold cells for release 1.1). Most of those left are between flops of
 one leaf, where clock to QN at FF less the SI hold time and the 10 ps hold
 uncertainty falls short of the tree stage's 15 ps hold margin. On the
 routed wires they keep 12 to 14 ps without their cell, so the ECO removes
@@ -687,7 +701,7 @@ and every other cell carries the name prefix of the tool that made it
 Of the hold buffers, 3,573 feed only scan inputs and 12 sit in series with
 an SRAM input, far fewer there than the estimate above assumed.
 
-The release 1.1 flow (runs/release_1_1.rst, third build) places 42,908
+The release 1.1 flow (run record Release 1.1 builds, third build) places 42,908
 cells, 6,966 beyond sign-off's count. The chains are restitched by clock
 leaf after the tree and hold repair may take the kit's hold cells, which
 brought the hold cells from 5,674 BUFx2 to 2,293 HB4xp67 on the routed
@@ -696,12 +710,12 @@ its 15 ps hold margin, one cell each, and an HB4xp67 adds 33 to 45 ps. So
 the ECO removes every hold cell whose path keeps at least 12 ps of hold
 slack at FF without it, on the extracted wires and after the Vt recovery
 has slowed the data cells, and repairs hold to 8 ps afterwards
-(runs/eco_kept_wires.rst). 563 remain: 286 on scan inputs, 264 of them
+(run record ECO with kept wires, hold-cell removal and Vt recovery). 563 remain: 286 on scan inputs, 264 of them
 between clock leaves, and 277 on functional pins. The clock tree has 754
 cells instead of 918, since the root buffer of each gated branch is taken
 out (section Clocking). The 3,817 synthesis buffers stay: removing them
 before placement brought back 3,412 buffers on the same 807 nets and cost
-0.81 points of utilization (runs/tree_scan_hold_recovery.rst). The table
+0.81 points of utilization (run record Clock tree, scan order and hold cells for release 1.1). The table
 below is release 1.0's. Synthesis
 is flat, so a unit's count is its named registers and clock gates plus the
 unnamed cells that feed that unit alone (``make placement-groups``).
@@ -780,8 +794,8 @@ Release 1.1, whose tree has sized leaves and one stage fewer, placed
 touch-up, and the tree's 764 buffers among them (run record Release 1.1
 builds, sections Sixth build and Release build). Its ECO keeps every hold
 cell, since the rounds that removed the cells which the routed wires no
-longer need are out of the chain. Release 1.3 placed 43,748, with 1,770
-hold cells (run record Release 1.3 builds).
+longer need are out of the chain. Release 1.4 placed 43,604, with 1,777
+hold cells (run record Release 1.4 builds).
 
 Floorplan
 ---------
@@ -1112,9 +1126,9 @@ loads one of its nets (flow/eco.tcl). The clock tree's buffers and gates
 keep the flavor that the clock trim left them, since the tree's arrivals
 were balanced with them. No
 wire changes, so the touched-up database's extraction times the result
-(runs/eco_kept_wires.rst; run record Release 1.1 builds, sections Sixth
-build and Release build: 33,189 cells moved in release 1.1, and 33,599 in
-release 1.3). Where a path lies under the floor before the recovery, its
+(run record ECO with kept wires, hold-cell removal and Vt recovery; run record Release 1.1 builds, sections Sixth
+build and Release build: 33,189 cells moved in release 1.1, and 33,873 in
+release 1.4, run record Release 1.4 builds). Where a path lies under the floor before the recovery, its
 data cells first move to the next faster flavor, and any that lie on or
 load a hold path under 8 ps at FF go back (``speed_up_vt``).
 

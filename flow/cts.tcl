@@ -655,15 +655,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
       }
       if {$direct && $pass > 1 && [llength $leaves] && [llength $registers] <= $clock_direct_registers} {
         foreach leaf $leaves {
-          set output [[$leaf findITerm Y] getNet]
-          foreach register [$output getITerms] {
-            if {[$register isInputSignal]} {
-              $register disconnect
-              $register connect $gated_net
-            }
-          }
-          odb::dbInst_destroy $leaf
-          odb::dbNet_destroy $output
+          bypass_buffer $leaf
         }
         incr direct_gates
         continue

@@ -2,7 +2,7 @@ ECO with kept wires, hold-cell removal and Vt recovery
 ======================================================
 
 These trials ran on the routed database of the second release 1.1 build
-(commit 8cdb274, runs/release_1_1.rst), which the flow rebuilds byte for
+(commit 8cdb274, run record Release 1.1 builds), which the flow rebuilds byte for
 byte up to ``route.odb`` from any later commit that leaves the stages before
 the ECO alone. Each trial started from that database and its extraction
 (setup WNS -7.0 ps at SS, hold WNS +10.1 ps at FF, 44,311 routed signal
@@ -133,7 +133,7 @@ estimate. The fourth release 1.1 build therefore repaired to 40 ps
 (``eco_setup_margin``), with the Vt recovery keeping 40 ps too
 (``eco_vt_floor``, last threshold 60 ps). Its first round came out at
 +21.7 ps, but its second round took the lane 10 lookup to -4.0 ps
-(runs/release_1_1.rst, section Fourth build), so the flow keeps 20 ps. A
+(run record Release 1.1 builds, section Fourth build), so the flow keeps 20 ps. A
 fresh clone of the 20 ps flow, on 8 threads, gave exactly the figures
 above (the third build). The 206 slew buffers of the first round came from
 cells that the recovery had made slower: the repair before the recovery,

@@ -116,7 +116,7 @@ setup after the tree              -86.4 ps            +14.2 ps
 hold after the tree (FF)          +14.8 ps            +14.5 ps
 ================================  ==================  ==================
 
-The release 1.1 build of runs/release_1_1.rst ran that flow.
+The release 1.1 build of run record Release 1.1 builds ran that flow.
 
 Not checked
 -----------

@@ -93,4 +93,13 @@ release_1_3, trial A                  detailed route, extracted  --        --   
 release_1_3, trial E                  clock trim, extracted      --        --        --           --        0            --
 release_1_3, release build            hold touch-up, rerouted    14.7      0.0       7.8          --        0            --
 release_1_3, release build            sign-off, release          20.1      0.0       8.9          0         0            24,985 um2 core, 58.61% used
+release_1_4, trial D                  clock tree                 -2.7      -2.7      14.5         --        --           24,985 um2 core, 58.38% used
+release_1_4, trial D                  global route               13.0      0.0       10.1         0         --           24,985 um2 core, 58.56% used
+release_1_4, trial E                  clock tree                 -8.1      -17.1     14.6         --        --           24,985 um2 core, 58.40% used
+release_1_4, trial E                  global route               27.3      0.0       10.1         0         --           24,985 um2 core, 58.57% used
+release_1_4, trial E                  detailed route, extracted  --        --        --           --        1            --
+release_1_4, release build            clock tree                 -8.1      -17.1     14.6         --        --           24,985 um2 core, 58.40% used
+release_1_4, release build            global route               19.5      0.0       10.0         0         --           24,985 um2 core, 58.56% used
+release_1_4, release build            hold touch-up, rerouted    19.8      0.0       8.3          --        0            --
+release_1_4, release build            sign-off, release          20.1      0.0       12.6         0         0            24,985 um2 core, 58.56% used
 ====================================  =========================  ========  ========  ===========  ========  ===========  ============================

@@ -3,7 +3,7 @@ Sign-off with the frozen outline goal and the bench additions
 
 The locked limits now hold the frozen outline as a goal on the die area,
 between 25,962 and 25,963 um2. We ran the whole sign-off on the signed-off
-build (the clean-checkout build of runs/signoff_make_clean.rst, flow of
+build (the clean-checkout build of run record Sign-off from a clean checkout, flow of
 commit 0841f06) with the checkout at commit 7d58d91, which adds the locked
 goal and the bench changes: the register write test in run 6 and the
 transaction log. No flow file changed, so the layout is the signed-off one.

@@ -10,62 +10,65 @@ with full scan.
 
 ![Placed lane quads](doc/placement_quads.png)
 
-The cells of release 1.3's final database (commit 1b92abd), drawn by `make
+The cells of release 1.4's final database (commit da8d84f), drawn by `make
 placement-groups`, with the six SRAMs in one row on the north edge, P0 C0
 P1 P2 C1 P3 from west to east. The four lane quads lie in columns below
 their path banks, with one copy of the health bitmap between the two quads
 of each half, and the request parser and update unit sit in the strip below
-the macros, next to their pins. doc/route_computer_1_3.png is release 1.3's
-routed block (`make layout-picture`), doc/route_computer_1_2.png release
-1.2's, doc/route_computer_1_1.png release 1.1's and doc/route_computer.png
+the macros, next to their pins. doc/route_computer_1_4.png is release 1.4's
+routed block (`make layout-picture`), doc/route_computer_1_3.png release
+1.3's, doc/route_computer_1_2.png release 1.2's, doc/route_computer_1_1.png
+release 1.1's and doc/route_computer.png
 release 1.0's.
 
 ## Status
 
-**Release 1.3, commit 1b92abd, is the current release. It passes sign-off
-and every own check, and misses one project goal.** In a fresh clone with
-an empty build folder, `make signoff RECORD=--record` passed every stage,
-the sign-off run and every own check, and `signoff run
+**Release 1.4, commit da8d84f, is the current release. It passes sign-off
+and every own check, meets every limit of the specification and every
+project goal, and is signed off.** In a fresh clone with an empty build
+folder, `make signoff RECORD=--record` passed every stage, the sign-off run
+and every own check, `views-clock` among them, and `signoff run
 signoff/route_computer.toml --release` then gave `SIGNOFF PASS
-route_computer: 29 passed` (run record Release 1.3 builds, section Release
-build), so it is signed off as the requirements define it. It has the RTL of release 1.2, whose table macros stay disabled
-from a scan shift until the block reset holds (Route computer interface,
-section Scan). Its clock tree is aligned on a global route and trimmed on
-the routed database (Route computer design, section Clocking), and
-`make check-clocks` reads 34.0 ps of skew at SS and 34.2 ps at FF against
-the project's 40 ps. It meets every limit of the specification and the four
-goals of release 1.1. One project goal is missed: the mean flop insertion
-delay at SS reads 167.7 ps against 164.5 ps, and that miss stands in
-signoff/pending with its figure. Release 1.2 (commit 7373cbd) missed the
-skew bound with 59.9 ps, and release 1.1 (commit 995f13d) overwrote table
-entries in a scan shift.
+route_computer: 29 passed` (run record Release 1.4 builds, section Release
+build). Nothing stands in signoff/pending. It has the RTL and constraints
+of release 1.2, whose table macros stay disabled from a scan shift until
+the block reset holds (Route computer interface, section Scan). Its clock
+tree shares the crowded second-level net with a twin buffer, delays only
+groups that are a whole step early, and is trimmed on the routed database
+(Route computer design, section Clocking). `make check-clocks` reads
+37.0 ps of skew at SS and 36.9 ps at FF against the project's 40 ps, and
+`make views-clock` a mean flop insertion delay at SS of 154.1 ps against
+the goal of 164.5 ps. Release 1.3 (commit 1b92abd) missed that goal with
+167.7 ps, release 1.2 (commit 7373cbd) the skew bound with 59.9 ps, and
+release 1.1 (commit 995f13d) overwrote table entries in a scan shift.
 
 ## Targets
 
-Measured figures are from the release 1.3 build of commit 1b92abd (`make
+Measured figures are from the release 1.4 build of commit da8d84f (`make
 signoff RECORD=--record`, then `signoff run signoff/route_computer.toml
---release`; run record Release 1.3 builds, section Release build; the
-recorded figures in runs/signoff.csv). Release 1.2's figure (commit
-7373cbd) stands in brackets where it differs.
+--release` at commit 1e3f67d, which changes only the pending list and the
+recorded figures; run record Release 1.4 builds, section Release build;
+the recorded figures in runs/signoff.csv). Release 1.3's figure (commit
+1b92abd) stands in brackets where it differs.
 
-| target | specification or goal | measured, release 1.3 (release 1.2) | check |
+| target | specification or goal | measured, release 1.4 (release 1.3) | check |
 |---|---|---|---|
-| clock `core_clk` at SS | 889 ps | setup WNS +20.1 ps (+20.0 ps), func and shift, SS, TT and FF | sign-off `slack` |
+| clock `core_clk` at SS | 889 ps | setup WNS +20.1 ps, func and shift, SS, TT and FF | sign-off `slack` |
 | setup goal | at least +9.4 ps | +20.1 ps, met | sign-off `goals` |
-| hold at SS, TT and FF | 10 ps uncertainty; goal at least +6.5 ps | hold WNS +8.9 ps (+9.6 ps) at FF, met | sign-off `slack`, `goals` |
-| placed cells | about 50,000 (ceiling 100,000); goal at most 44,000 | 43,748 (43,707), met; 36,451 with buffers and ties aside (sign-off's count) | sign-off `size`, `goals` |
-| logic power on the workload at TT | goal at most 24.0 mW | 22.49 mW (22.50 mW), met | sign-off `power`, `goals` |
-| skew over flops and SRAM clock pins | project's 40 ps at SS and FF | 34.0 ps at SS (59.9 ps) and 34.2 ps at FF (49.2 ps), met | `make check-clocks` |
-| mean flop insertion delay at SS | 20% below release 1.0, at most 164.5 ps | 167.7 ps (163.4 ps), **missed** by 3.2 ps | `make views-clock` |
-| hold cells | reported, with the reason for those left | 1,770 (1,830): 906 on scan inputs, 864 on functional pins | `make cell-classes` |
+| hold at SS, TT and FF | 10 ps uncertainty; goal at least +6.5 ps | hold WNS +12.6 ps (+8.9 ps) at FF, met | sign-off `slack`, `goals` |
+| placed cells | about 50,000 (ceiling 100,000); goal at most 44,000 | 43,604 (43,748), met; 36,451 with buffers and ties aside (sign-off's count) | sign-off `size`, `goals` |
+| logic power on the workload at TT | goal at most 24.0 mW | 22.44 mW (22.49 mW), met | sign-off `power`, `goals` |
+| skew over flops and SRAM clock pins | project's 40 ps at SS and FF | 37.0 ps at SS (34.0 ps) and 36.9 ps at FF (34.2 ps), met | `make check-clocks` |
+| mean flop insertion delay at SS | 20% below release 1.0, at most 164.5 ps | 154.1 ps (167.7 ps), met | `make views-clock` |
+| hold cells | reported, with the reason for those left | 1,777 (1,770): 912 on scan inputs, 865 on functional pins | `make cell-classes` |
 | tables across a scan shift and the reset after it | keep their contents (interface, section Scan) | 0 words changed in 5 random shift rounds on the final netlist; 6 forced rounds on the RTL | `make check-scan-tables`, `make check-scan-reset` |
 | sustained workload | matches the reference model | 3,003 responses compared, 0 mismatches, on the RTL | `make bench-workload` |
 | route rate, one update per 16 cycles | at least 0.875 | 0.8753 | sign-off `goals`, bench `+test=workload` |
 | latency without back-pressure | at most 12 cycles | 12 (10 with no table cycle) | sign-off `goals`, bench `+test=workload` |
 | starting utilization | 56% | 55.71%, counted after the synthesis buffers are removed | `make check-floorplan` |
 | outline, frozen | die area 25,962 to 25,963 um2 | die 131.544 x 197.370 um, core 129.060 x 193.590 um | sign-off `goals` |
-| SLVT share | at most 28% of cells | 3.7% (4.6%) | `make check-vt` |
-| clock slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 40.8 ps (38.4 ps) | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 3.9% (3.7%) | `make check-vt` |
+| clock slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 42.2 ps (40.8 ps) | sign-off `clocks` |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off `routing` |
 | static IR drop | 2% per rail | 1.01% on VDD and 1.11% on VSS | sign-off `ir` |
 | scan | full scan, 8 chains | 8 chains of 662 flops | `make check-scan` |
@@ -73,7 +76,7 @@ recorded figures in runs/signoff.csv). Release 1.2's figure (commit
 | coverage | 90% of lines and branches | 99.3% and 99.1% | sign-off `coverage` |
 
 The bench rows come from sign-off's bench in the same release run and
-from CI on commit 843816a, whose RTL and bench are those of 1b92abd.
+from CI on commit 843816a, whose RTL and bench are those of da8d84f.
 
 ## Closed and open
 
@@ -92,14 +95,16 @@ Closed:
   broken input.
 - The whole flow from synthesis to GDS and hand-off views (flow/), with the
   lane quads and health copies fenced in columns for the first placement,
-  an SLVT clock tree with leaves sized for their registers and aligned on
-  a global route, a clock trim by flavor swaps on the routed database, the hold
+  an SLVT clock tree with leaves sized for their registers, a twin for
+  the crowded second-level buffer and alignment on a global route, a clock
+  trim by flavor swaps on the routed database, the hold
   touch-up routing the block again from its guides and placing its buffers
   on gate inputs with setup room, the global-route hold repair held to
   20 ps of setup, and the Vt recovery held to its floor.
-- Release 1.3: every sign-off check at the release bars, the four goals
-  and every own check, `check-clocks` among them (34.0 ps at SS, 34.2 ps
-  at FF).
+- Release 1.4: every sign-off check at the release bars, the four goals
+  of release 1.1 and every own check, among them `check-clocks` (37.0 ps
+  at SS, 36.9 ps at FF) and `views-clock` (154.1 ps at SS against the goal
+  of 164.5 ps; `views-clock-bad` fails with 204.1 ps).
 - The hand-off views, read back in a two-instance top by `make
   views-readback`, with timing models that read no port more than 1 ps
   better than flat timing with the derates (Route computer integration,
@@ -112,15 +117,19 @@ Closed:
   tables across a shift.
 
 Open:
-- Mean flop insertion delay: release 1.3 reads 167.7 ps at SS against the
-  project's goal of 164.5 ps (`make views-clock`). The alignment on a
-  global route, which the skew bound needed, put more delay cells in the
-  tree than release 1.2's alignment on placement estimates did, and the
-  trim lifts the early groups. No tree tried on this placement met both
-  (run record Release 1.3 builds), and the miss stands in signoff/pending.
 - The clock trim can only slow groups down, or speed up cells that are not
   SLVT already, so a group that is late by wire under SLVT cells sets the
-  top of its window.
+  top of its window. Its 37 ps window leaves 3 ps of the 40 ps skew bound
+  for the hold touch-up and the Vt recovery after the trim, which moved it
+  by 0.3 ps at SS and 0.1 ps at FF in release 1.4 (36.7 and 36.8 ps after
+  the trim, 37.0 and 36.9 ps on the final database).
+- A late clock gate with at most 24 registers drives them itself in the
+  tree stage's later passes, but in release 1.4 no gate was still late
+  then, so that step did not act in the release build. It acted on seven
+  gates in trial D of the run record Release 1.4 builds.
+- The net from the `core_clk` port to the root buffer keeps the default
+  routing rule, since its pin stands 0.024 um from the `scan_en` pin and
+  the trunk rule's spacing there gave a router violation.
 - Mutants: three of 30 survive in sign-off's draw. A stuck bit 8 of the
   register address in the health word decode survives because no bench
   run writes a register address with bit 8 set. `table_armed` never set
@@ -135,8 +144,8 @@ Open:
 - The ECO cannot keep a routed database's wires on this placement: a
   detailed route in a session of its own stops with DRT-1231 on a health
   flop's SE pin even with nothing changed, so the hold touch-up routes the
-  whole block again (31 minutes in the release 1.3 build).
-- 1,770 hold cells stay, 906 of them on scan inputs: the ECO rounds that
+  whole block again (28 minutes in the release 1.4 build).
+- 1,777 hold cells stay, 912 of them on scan inputs: the ECO rounds that
   removed the hold cells which the routed wires no longer need are out of
   the chain since the placement columns. They draw 0.38 mW and are not
   needed for any goal.
@@ -173,13 +182,18 @@ Python 3. Nothing else is fetched.
 | `make ci` | the test command: model tests and directed cases, `signoff run signoff/route_computer.toml --only lock,design,bench,mutants,coverage`, the flow through placement with the tables-across-scan check on its netlist, the floorplan and scan check, `signoff --early` on the placed database, and `make ci-bench`; ends with a count of passed and failed steps |
 | `make ci-bench` | sign-off's twelve bench runs in Verilator on the RTL with the stall copies and health copies assertions bound in, each run's transactions replayed through the reference model, the workload alone, and `check-scan-reset`; `bench-workload-bad`, `bench-stall-copies-bad`, `bench-health-copies-bad` and `bench-reset-write-bad` must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views` | the flow stages, each saving a database under build/flow/ |
-| `make signoff` | every stage that is out of date, the whole sign-off run, the floorplan check, the own checks and the views read-back; `RECORD=--record` rewrites runs/signoff.csv |
+| `make signoff` | every stage that is out of date, the whole sign-off run, the floorplan check, the own checks, the views read-back and `views-clock`; `RECORD=--record` rewrites runs/signoff.csv |
 | `make views-readback` | the abstract, both timing models in both modes, the netlist with its SPEF and the GDS, read back in a two-instance top; fails where a model reads more than 1 ps better than flat timing; `views-readback-bad` and `views-readback-optimistic-bad` must fail |
-| `make views-clock` | clock insertion delay at the flops and SRAM clock pins on the final database, at SS and FF |
+| `make views-clock` | clock insertion delay at the flops and SRAM clock pins on the final database, at SS and FF; fails when the mean flop insertion delay at SS is over 164.5 ps; `views-clock-bad` adds 50 ps of source latency and must fail |
 | `make placement-groups`, `macro-channels`, `cell-classes`, `group-paths` | where each unit is placed (each quad under its banks, neighbouring quads apart), where the SRAM inputs are driven from, where the placed cells come from, and the worst paths of the lane groups, on the final database; each has a `-bad` target that must fail, and `group-paths-placed` times the same groups after the tree |
 | `make power-split` | sign-off's per-instance power on the workload summed by cell class and flavor; `power-split-bad` must fail |
-| `make layout-picture` | doc/route_computer_1_3.png from the final stage's picture |
+| `make layout-picture` | doc/route_computer_1_4.png from the final stage's picture |
 | `make own-checks` | `check-scan` (scan shift through all 8 chains in Icarus), `check-scan-tables` (every SRAM word of the netlist across five random scan shifts, each ended with a reset, and port writes and an update after each), `check-scan-reset` (the same on the RTL with a forced shifted state; `check-scan-reset-armed-bad` and `check-scan-reset-enable-bad` apply the two mutants that sign-off's bench lets survive), `check-xprop` (four-state reset run), `check-vt` (SLVT share) and `check-clocks` (tree, skew and SRAM clock offset), each with a `-bad` target that must fail |
 
 build/ is scratch and never committed. runs/runs.rst lists every run that
-decided something, and runs/ keeps a record of each.
+decided something, and runs/ keeps a record of each. runs/tools holds the
+clock analysis scripts that the run records quote, and runs/trials the
+tree-stage patches of trials that did not go into the flow, each applying
+to the commit that its run record names (71894a1 for trials A to C of
+release 1.4, 79bf896 for trial E's twin). Neither is part of the build or
+CI.
