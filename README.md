@@ -30,7 +30,9 @@ folder, `make signoff RECORD=--record` passed every stage, the sign-off run
 and every own check, `views-clock` among them, and `signoff run
 signoff/route_computer.toml --release` then gave `SIGNOFF PASS
 route_computer: 29 passed` (run record Release 1.4 builds, section Release
-build). Nothing stands in signoff/pending. It has the RTL and constraints
+build). Nothing stands in signoff/pending. The commits after da8d84f
+change the records, the input of `views-clock-bad` and the form of one
+tree-stage step that did not act in release 1.4. It has the RTL and constraints
 of release 1.2, whose table macros stay disabled from a scan shift until
 the block reset holds (Route computer interface, section Scan). Its clock
 tree shares the crowded second-level net with a twin buffer, delays only
